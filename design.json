@@ -1,0 +1,43 @@
+{
+  "top": "evs",
+  "files": [
+    "rtl/evs_pkg.sv",
+    "rtl/evs_reset_sync.sv",
+    "rtl/evs_clock_gate.sv",
+    "rtl/evs_tie_low.sv",
+    "rtl/evs_sram_sp.sv",
+    "rtl/evs_sram_tp.sv",
+    "rtl/evs_rr_arbiter.sv",
+    "rtl/evs_ingress.sv",
+    "rtl/evs_slot_ctrl.sv",
+    "rtl/evs_head_bank.sv",
+    "rtl/evs_issue.sv",
+    "rtl/evs_backlog.sv",
+    "rtl/evs_swap.sv",
+    "rtl/evs_counters.sv",
+    "rtl/evs_regs.sv",
+    "rtl/evs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ctl_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "evs_tb",
+    "files": ["tb/models/fakeram_256x64.sv", "tb/models/fakeregfile_64x64.sv", "tb/evs_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/evs_ref.py",
+  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/evs_func.sdc"]},
+  "goal": {"figure": "bench_sustained_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
