@@ -1,0 +1,26 @@
+// Two-port 64x64 counts macro with bit write mask
+module evs_sram_tp (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  // both ports on the one clock
+  fakeregfile_64x64 u_regfile (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule

@@ -1,0 +1,10 @@
+// Kept tie-low cell, an ECO hook for the B-step
+module evs_tie_low (
+  output logic low
+);
+
+  TIELOx1_ASAP7_75t_R u_tie (
+    .L (low)
+  );
+
+endmodule
