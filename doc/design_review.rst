@@ -1,0 +1,225 @@
+eysturoy-evs design review
+==========================
+
+Before design work the plan was reviewed by reviewers who had no part in it and saw
+only the requirements and the plan. Each row below is a fault shown by working a
+concrete case through the plan, with its severity, the fix now in *eysturoy-evs
+specification* (or the reason for none) and the run that covers it. DR-1 to DR-10 come
+from that review. DR-11 to DR-19 were found while the specification was written, by
+recomputing the plan's budgets.
+
+Severity is high when an event can be lost, duplicated or held without end, medium when
+a stated figure, target or rule is missed, and low when the fault costs area or effort
+but no target is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 31 18
+
+   * - DR
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Flow f is resident with count 1. A second event of the same type is looked up in
+       the cycle in which f's head wins its grant. The pop leaves count 0 and asks for
+       no refill, and the new event goes to position 1 on the count of 1 it read. The
+       slot ends with count 1, no head and nothing pending, so the event is never
+       offered and the next event overwrites it.
+     - high
+     - All updates of a slot are committed in slot control at one edge. A pop that
+       meets a position-1 write of its slot and type sets refill pending, and a refill
+       read cannot overtake a write to its row.
+     - ``test=popenq``, pipeline model
+   * - 2
+     - Resident flow 0 becomes idle in cycle n while one of its events is in lookup with
+       count 0, so its head is written at n+1. A swap that starts at n loads flow 32
+       and the event is lost under it.
+     - high
+     - A swap starts only when no enqueue commits to its slot in that cycle, and later
+       lookups for the slot are held.
+     - pipeline model, ``test=swap``
+   * - 3
+     - The second event of flow 0 is still in the miss path when the fill of flow 0
+       reads count 1 and clears the lane. The miss path then writes count 2. The event
+       is never issued, and once flow 0 has left, its lane says 2 and its next event
+       is taken for a full flow.
+     - high
+     - A swap first holds lookups and miss-path events for its slot, waits until the
+       miss path has no event of the slot's flows, tests idle once more, and then reads.
+     - pipeline model, ``test=swap``
+   * - 4
+     - Flow 0 receives an application event every 8 cycles and never goes idle. Flow 32
+       of its slot fills up, and its third network event blocks the network port for
+       all 512 flows for good. Disabling a type while heads of it wait gives the same
+       result.
+     - high
+     - A slot drains when one of its waiting flows is full and blocks a port, or when
+       its oldest pending flow is older than the wait limit. The resident flow takes no
+       new event until it has left. The enables act on the ingress only.
+     - ``test=drain``, message model (deadlock)
+   * - 5
+     - With two flows in each slot (64 flows), about half of the events miss. The miss
+       path serves one event per cycle for all four ports, because the counts macro has
+       a single read port, so no more than 2.0 events per cycle get in.
+     - medium
+     - The sustained figure is given for slots busy with their resident flows, and the
+       miss-path rate of one event per cycle is given as a figure of its own.
+     - ``test=workload``, ``test=miss``
+   * - 6
+     - The bank was flow[4]. At 40 slots a slot holds flows s, s + 40 and so on, and the
+       resident flows can all fall into bank 0. Each type then issues 0.5 per cycle at
+       most (2.0 in total against 3.0), and half of the refills cross the strip, about
+       330 um in one cycle.
+     - medium
+     - The bank is flow[0] and the row flow[8:1], with ``SLOTS`` even. Bank 0 and the
+       even slots are in the north half, bank 1 and the odd slots in the south half.
+     - ``test=workload`` at the chosen ``SLOTS``, floorplan check script
+   * - 7
+     - Latencies and enables are registers of the ``ctl_clk`` block, 120 to 180 um from
+       the one-cycle grant loop, and they feed the offer, arbiter and countdown path
+       with 75 ps of uncertainty and no credit for a common clock path.
+     - high
+     - Slot control reads ``clk`` copies of the latencies, the enables and the wait
+       limit kept beside it. Each crossing goes from register to register.
+     - placed timing report at SS
+   * - 8
+     - Head banks spread over each half put about 170 um of wire on the grant select
+       and another 170 um on the data coming back, in one cycle.
+     - medium
+     - Each head bank is placed against the central band, and the refill return from
+       the farthest macro is given a cycle of its own.
+     - placed timing report, floorplan check script
+   * - 9
+     - Clusters cannot be placed over the 16.72 um wide macros. At a 28 um pitch in y
+       the worst point on the west edge is sqrt(16.72^2 + 14^2) = 21.8 um from the
+       nearest cluster.
+     - medium
+     - Along the macro column, clusters at most 22 um apart in y. This is not enough,
+       see DR-11.
+     - spare-distance script
+   * - 10
+     - A reserved bit that reads 0 has no read path left after synthesis. A ``clk``
+       flag cleared by a ``ctl_clk`` read strobe, which lasts two ``clk`` cycles, can
+       lose a set that the read did not see.
+     - medium
+     - Tie-low cells marked to be kept drive a refill-first input of each backlog
+       arbiter and the reserved status bit. The flag is a spare ``clk`` flop in which a
+       set beats a clear, and the clear is a single ``clk`` pulse on the first ``clk``
+       edge after the read has been captured.
+     - ``test=regs`` on the B-step netlist with stalls in each ``clk`` phase around
+       status reads, B-step equivalence proof
+   * - 11
+     - With DR-9's 22 um pitch, a cluster touching the macro edge leaves the west-edge
+       point between two clusters at sqrt(16.72^2 + 11^2) = 20.01 um, and 20.9 um with a
+       1 um halo. A cell at x from the west edge needs (p/2)^2 + x^2 <= 400 um2, so
+       p <= 18.5 um at x = 17.72 um and p <= 14.1 um at x = 18.72 um.
+     - medium
+     - A 1 um halo, and clusters beside the column every 16 um with their cells in the
+       first sites east of the halo, the end ones within 8 um of the north and south
+       edges (worst point 19.4 um). Two more columns at x = 40 and 62 um every 26 um
+       (worst point 17.7 um). 54 clusters, 0.6% of cell area.
+     - spare-distance script, measured to the nearest cell of each kind
+   * - 12
+     - The macro column is 336 um tall, and the 129 west pins need 12.4 um at two M4
+       tracks plus 2 um of clearance on each side, so the core must be 352.4 um tall. A
+       5:1 core at 47% reaches that only with 11,670 um2 of cells and macros, 8% under
+       the 12,700 um2 estimate. At 11,000 um2 it is sqrt(5 x 11,000 / 0.47) = 342 um
+       tall, which leaves 6 um of gap for 12.4 um of pins.
+     - medium
+     - At RTL freeze the height is the larger of sqrt(5 A / 0.47) and 352.4 um, and the
+       width is a fifth of it. Utilization then falls below 47%, and the run record
+       states it. The counts macro stays off the west edge.
+     - floorplan check script
+   * - 13
+     - Trial synthesis picks 24 slots, which the requirements allow. The ceiling is
+       24 / 8 = 3.0 and the requirements' bar 2.25, but the specification's limit for
+       the sustained rate is 3.0 at any slot count, so the build must run at 100% of its
+       ceiling. At 28 slots it needs 86%.
+     - medium
+     - ``SLOTS`` stays even and between 32 and 40.
+     - ``test=workload`` at the chosen ``SLOTS``
+   * - 14
+     - Every port offers an event in every cycle, with flows drawn at random from the 32
+       resident flows. A port's oldest event often belongs to a flow that already holds
+       two events of its type, and it holds the whole port until that flow issues the
+       type, up to 4 x 8 = 32 cycles. A cycle model of the plan's rules (32 slots,
+       latency 8, four-entry skids, refill in 5 cycles) gives about 2.5 issues per cycle,
+       against 4.0 when each port cycles through the slots in order. The plan left the
+       workload open.
+     - medium
+     - The specification defines the sustained workload (latency 8, rotating flow order,
+       port t starting at t x ``SLOTS`` / 4) and states no rate for random flows.
+     - ``test=workload`` (``FIGURE sustained_rate``), ``test=random`` prints its rate
+       without a bar
+   * - 15
+     - Network events only, every flow non-resident and even. Each event reads and
+       writes the network macro of bank 0, a single-port macro, so at most one event per
+       two cycles passes the miss path, against the stated one per cycle.
+     - low
+     - The specification gives one per cycle when successive miss events use different
+       backlog macros, and 0.5 on one macro. The interface's figure is a ceiling and
+       holds.
+     - ``test=miss``, spread over all macros and on one macro
+   * - 16
+     - In slot 0, flow 0 receives an application event every 8 cycles. Flows 32, 64, 96
+       and 128 left the slot before flow 160 and keep receiving events, and flow 160 is
+       full and stalls the network port. In departure order each drain (about 80 cycles)
+       brings in the next earlier flow, which stays busy until the stall drains it in
+       turn. The port waits about 5 x 80 = 400 cycles, past the 256-cycle bound of
+       *Interface of eysturoy-evs*, section "Rates and latencies".
+     - medium
+     - A drain brings in the flow that caused it, ahead of the list order, as the
+       interface's section "Drain" already describes.
+     - ``test=drain`` with busy flows ahead of the full one, message model
+   * - 17
+     - The plan sized no strap. A 3 mW backlog macro draws 4.29 mA at 0.7 V. Reached by
+       one 0.12 um M5 strap per net (a uniform 10.8 um pitch leaves one over some
+       macros), it drops 7.6 mV in its four M5 to M8 via stacks, 5.7 mV along the strap,
+       0.9 mV in V4 and 0.8 mV in the M4 stripes, about 15 mV against 14 mV.
+     - medium
+     - The specification gives the grid and its budget. M5 straps every 2.16 um over the
+       macros and 10.8 um over the cells, M8 and M9 straps every 10.8 um, the M9 straps
+       as supply pins. The estimate is about 5 mV at a macro and 4.2 mV over the cells.
+     - sign-off static IR figure, floorplan check script (strap pitch)
+   * - 18
+     - Short boundary paths miss hold. The register beside a macro has about 35 ps clock
+       to output at FF against 55 ps of derated macro hold and 8 ps, so about 730 macro
+       input pins miss by some 28 ps. With a minimum input delay of 0 ps, about 230
+       registered inputs miss by the clock insertion delay (some 150 ps at SS, an
+       estimate). ``ctl_clk`` to ``clk`` crossings carry 75 ps and the insertion
+       difference of the two trees.
+     - low
+     - None in the architecture. Hold repair adds about 2,500 delay cells (some
+       150 um2), inside the margin of the area estimate.
+     - placed timing report, hold at SS and FF
+   * - 19
+     - The ``clk`` tree drives about 11,900 flops and the ``ctl_clk`` tree about 180, so
+       ``ctl_clk`` flops are likely to be clocked earlier, by some 100 ps at SS (an
+       estimate). A chain stitched by location that passes from a ``ctl_clk`` flop to a
+       ``clk`` flop then misses hold in shift, and the plan put lockup latches only on
+       moves from ``clk`` to ``ctl_clk``.
+     - low
+     - The ``ctl_clk`` flops sit at the tail of their chains, so the only move between
+       trees is from ``clk`` to ``ctl_clk``, which gets a lockup latch.
+     - scan shift simulation, placed timing report in ``shift``
+
+The review also recomputed these figures and found that they hold.
+
+* About 12,100 flops and 50,000 cells at 32 slots, and 13,100 um2 of cells and macros,
+  which gives a 75 x 373 um core at 47%. The working 74 x 368 um core is 2% smaller,
+  within the error of the mean cell area.
+* West 129 pins in the 32 um gap (12.4 um needed on M4), east 211 pins (20.3 um), south
+  143 pins (13.7 um on M5).
+* The derated macro read of 240 ps leaves about 970 ps to the capture register. Port
+  budgets are 712 ps in, 652 ps out less the insertion delay, and 1,175 ps on the
+  register port.
+* At 3.0 issues per cycle each backlog macro sees at most 0.75 accesses per cycle.
+* Idle latency is 5 cycles against 6, and a refill ends within 6 cycles, inside the
+  8-cycle mask.
+* The grant loop's wires stay under about 41 um. A head bank is about 30 um tall at 70%
+  density rather than 26 um, which puts the select round trip near 115 um, still one
+  cycle. The farthest refill return is about 179 um rather than 170 um, also one cycle.
+* With the grid of DR-17 the static drop is about 5 mV at a macro and 4.2 mV over the
+  cells, against 14 mV per rail.
