@@ -11,7 +11,7 @@ module evs_counters (
   input  logic [3:0]       issue,
   input  logic [3:0]       stall,
   input  logic             swap,
-  input  logic             refill,
+  input  logic [7:0]       refill,
   input  logic             miss,
   output logic [3:0][31:0] accepted,
   output logic [3:0][31:0] issued,
@@ -30,17 +30,29 @@ module evs_counters (
   logic [COUNTERS-1:0] gate_enable;
   logic [COUNTERS-1:0] gated_clk;
   logic [COUNTERS-1:0][31:0] count;
+  logic [7:0] refill_q;
+  logic [3:0] refill_amount;
 
   // pulse registers
-  assign increment = {miss, refill, swap, stall, issue, accept};
+  assign increment = {miss, refill != '0, swap, stall, issue, accept};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       increment_q <= '0;
+      refill_q <= '0;
       clear_q <= 1'b0;
     end else begin
       increment_q <= increment;
+      refill_q <= refill;
       clear_q <= clear;
+    end
+  end
+
+  // Up to eight macros return a refill in one cycle.
+  always_comb begin
+    refill_amount = '0;
+    for (int i = 0; i < 8; i++) begin
+      refill_amount = refill_amount + 4'(refill_q[i]);
     end
   end
 
@@ -61,6 +73,8 @@ module evs_counters (
     always_ff @(posedge gated_clk[i]) begin
       if (clearing) begin
         count[i] <= '0;
+      end else if (i == 13) begin
+        count[i] <= count[i] + 32'(refill_amount);
       end else begin
         count[i] <= count[i] + 32'd1;
       end
