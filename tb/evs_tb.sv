@@ -1,0 +1,1476 @@
+// Self-checking top-level testbench of the event scheduler
+module evs_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import evs_pkg::*;
+
+  localparam logic [31:0] ID_VALUE = {16'h4556, 8'h01, 8'(SLOTS)};
+
+  // bounds from the specification
+  localparam longint DRAIN_BOUND = 256;
+  localparam int IDLE_BOUND = 6;
+  localparam longint EFFECT_DELAY = 4;
+  localparam longint SWEEP = 64;
+
+  // Edges from a reset pin to its domain's outputs: two or three synchronizer
+  // cycles and the output register, counted in clk edges for ctl_clk too.
+  localparam longint CLK_RESET_DELAY = 3;
+  localparam longint CTL_RESET_DELAY = 6;
+
+  // a register response, reset and sweep included
+  localparam longint RESPONSE_BOUND = 200;
+
+  // two or three cycles of synchronizer, the 64-cycle sweep, the ready register
+  localparam longint READY_BOUND = 72;
+
+  // A grant reaches the issue pins a few cycles after it is made, so a latency
+  // change is checked with the shorter of the two masks for this many cycles.
+  localparam longint GRANT_TO_ISSUE = 6;
+
+  // Seen at the pins, a stall or a wait starts only once the flow's earlier
+  // events have passed the miss path, which the bounds below allow for.
+  localparam longint MISS_PATH = 16;
+
+  localparam longint NEVER = 64'h0fff_ffff_ffff_ffff;
+
+  // register offsets
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_LATENCY = 12'h008;
+  localparam logic [11:0] ADDR_WAIT_LIMIT = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_MAX_WAIT = 12'h014;
+  localparam logic [11:0] ADDR_ACCEPTED = 12'h020;
+  localparam logic [11:0] ADDR_ISSUED = 12'h030;
+  localparam logic [11:0] ADDR_STALL = 12'h040;
+  localparam logic [11:0] ADDR_SWAPS = 12'h050;
+  localparam logic [11:0] ADDR_REFILLS = 12'h054;
+  localparam logic [11:0] ADDR_MISSES = 12'h058;
+
+  // clocks and resets
+  // Initialized at declaration, so that no edge is seen at time zero
+  real period_ns;
+  logic clk = 1'b0;
+  logic ctl_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ctl_rst_n = 1'b0;
+
+  // ingress and issue, indexed by type
+  logic [3:0] in_valid;
+  logic [3:0] in_ready;
+  logic [3:0][8:0] in_flow;
+  logic [3:0][31:0] in_field;
+  logic [3:0] out_valid;
+  logic [3:0][8:0] out_flow;
+  logic [3:0][31:0] out_field;
+
+  // register port
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+
+  // scan, held off
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  evs dut (
+    .clk            (clk),
+    .ctl_clk        (ctl_clk),
+    .rst_n          (rst_n),
+    .ctl_rst_n      (ctl_rst_n),
+    .net_in_valid   (in_valid[T_NET]),
+    .net_in_ready   (in_ready[T_NET]),
+    .net_in_flow    (in_flow[T_NET]),
+    .net_in_field   (in_field[T_NET]),
+    .app_in_valid   (in_valid[T_APP]),
+    .app_in_ready   (in_ready[T_APP]),
+    .app_in_flow    (in_flow[T_APP]),
+    .app_in_field   (in_field[T_APP]),
+    .tmr_in_valid   (in_valid[T_TMR]),
+    .tmr_in_ready   (in_ready[T_TMR]),
+    .tmr_in_flow    (in_flow[T_TMR]),
+    .tmr_in_field   (in_field[T_TMR]),
+    .fbk_in_valid   (in_valid[T_FBK]),
+    .fbk_in_ready   (in_ready[T_FBK]),
+    .fbk_in_flow    (in_flow[T_FBK]),
+    .fbk_in_field   (in_field[T_FBK]),
+    .net_out_valid  (out_valid[T_NET]),
+    .net_out_flow   (out_flow[T_NET]),
+    .net_out_field  (out_field[T_NET]),
+    .app_out_valid  (out_valid[T_APP]),
+    .app_out_flow   (out_flow[T_APP]),
+    .app_out_field  (out_field[T_APP]),
+    .tmr_out_valid  (out_valid[T_TMR]),
+    .tmr_out_flow   (out_flow[T_TMR]),
+    .tmr_out_field  (out_field[T_TMR]),
+    .fbk_out_valid  (out_valid[T_FBK]),
+    .fbk_out_flow   (out_flow[T_FBK]),
+    .fbk_out_field  (out_field[T_FBK]),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run state
+  string test_name;
+  int seed;
+  int errors = 0;
+  longint cycle = 0;
+  longint max_cycles;
+  longint last_progress;
+
+  // Everything that touches the pins runs in one process at the falling edge of
+  // clk, so the bench never races the design. cycle is the number of the clk
+  // rising edge that comes next, and "seen at edge n" means sampled there.
+
+  // reset windows, in clk edges (first edge after the pin changed)
+  longint rst_fall;
+  longint rst_rise;
+  longint ctl_rst_fall;
+  longint ctl_rst_rise;
+  logic rst_request;
+  logic ctl_rst_request;
+  longint ready_back;
+
+  // scoreboard
+  logic [31:0] held_field [TYPES][FLOWS][$];
+  longint held_edge [TYPES][FLOWS][$];
+  int held_total;
+  longint accepted [TYPES];
+  longint issued [TYPES];
+  longint last_transfer [TYPES];
+  longint last_issue [TYPES][FLOWS];
+  longint slot_free_from [SLOTS];
+  bit slot_touched [SLOTS];
+  int peak;
+  longint issues_total;
+
+  // latency in force for the slot mask
+  int latency_old [TYPES];
+  int latency_new [TYPES];
+  longint latency_from;
+  longint latency_until;
+
+  // enables as checked at the ingress
+  longint ready_low_from [TYPES];
+  bit disable_waits_response [TYPES];
+
+  // register mirror
+  logic [31:0] ctrl_value;
+  logic [31:0] latency_value;
+  logic [31:0] wait_limit_value;
+
+  // ingress stimulus
+  logic [8:0] send_flow [TYPES][$];
+  longint send_at [TYPES][$];
+  bit presenting [TYPES];
+  int generator [TYPES];
+  int generated [TYPES];
+  int offer_percent;
+  bit seeded;
+  int pool [$];
+  int field_serial;
+  logic [31:0] field_key;
+
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_RESIDENT = 1;
+  localparam int TRAFFIC_MISS = 2;
+  localparam int TRAFFIC_POOL = 3;
+
+  // register port requests
+  bit write_wanted;
+  bit read_wanted;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  logic [11:0] read_address;
+  longint write_from;
+  longint read_from;
+  bit write_waits_response;
+  bit read_waits_response;
+  bit write_done;
+  bit write_taken;
+  bit read_taken;
+  bit read_done;
+  logic [31:0] read_data;
+  logic [31:0] read_expect;
+  logic [31:0] read_expect_mask;
+  longint write_accept_edge;
+  longint read_accept_edge;
+  bit hold_rready;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      ctl_clk = !ctl_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // bench state at time zero
+  initial begin
+    max_cycles = 40000;
+    last_progress = 0;
+    rst_request = 1'b1;
+    ctl_rst_request = 1'b1;
+    rst_fall = 1;
+    rst_rise = NEVER;
+    ctl_rst_fall = 1;
+    ctl_rst_rise = NEVER;
+    ready_back = 0;
+    held_total = 0;
+    peak = 0;
+    issues_total = 0;
+    offer_percent = 100;
+    seeded = 1'b0;
+    field_serial = 0;
+    hold_rready = 1'b0;
+    write_wanted = 1'b0;
+    read_wanted = 1'b0;
+    write_address = '0;
+    write_data = '0;
+    write_strobe = '0;
+    read_address = '0;
+    write_from = 0;
+    read_from = 0;
+    write_waits_response = 1'b0;
+    read_waits_response = 1'b0;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    read_data = '0;
+    read_expect = '0;
+    read_expect_mask = '0;
+    write_accept_edge = 0;
+    read_accept_edge = 0;
+    latency_from = NEVER;
+    latency_until = NEVER;
+    in_valid = '0;
+    in_flow = '0;
+    in_field = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b1;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b1;
+    for (int t = 0; t < TYPES; t++) begin
+      accepted[t] = 0;
+      issued[t] = 0;
+      last_transfer[t] = 0;
+      presenting[t] = 1'b0;
+      generator[t] = TRAFFIC_OFF;
+      generated[t] = 0;
+      latency_old[t] = 8;
+      latency_new[t] = 8;
+      ready_low_from[t] = NEVER;
+      disable_waits_response[t] = 1'b0;
+      for (int f = 0; f < FLOWS; f++) last_issue[t][f] = -1;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_free_from[s] = 0;
+      slot_touched[s] = 1'b0;
+    end
+    mirror_reset();
+  end
+
+  // checks
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at edge %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+  endtask
+
+  function automatic int effective(input int value);
+    return value < 1 ? 1 : value;
+  endfunction
+
+  // latency of type t in force for an issue seen at edge n
+  function automatic int latency_at(input int t, input longint n);
+    if (n < latency_from) return effective(latency_old[t]);
+    if (n > latency_until) return effective(latency_new[t]);
+    return effective(latency_old[t] < latency_new[t] ? latency_old[t] : latency_new[t]);
+  endfunction
+
+  // The domain is surely in reset from these windows on, and surely still
+  // in it (or sweeping) until their end; outside them either may hold.
+  function automatic bit clk_in_reset(input longint n);
+    return n >= rst_fall + CLK_RESET_DELAY && n <= rst_rise + 1;
+  endfunction
+
+  function automatic bit clk_sweeping(input longint n);
+    return n >= rst_fall + CLK_RESET_DELAY && n <= rst_rise + SWEEP;
+  endfunction
+
+  function automatic bit ctl_in_reset(input longint n);
+    return n >= ctl_rst_fall + CTL_RESET_DELAY && n <= ctl_rst_rise + 2;
+  endfunction
+
+  // reset values
+  function automatic void mirror_reset();
+    ctrl_value = 32'h0000_000F;
+    latency_value = 32'h0000_8888;
+    wait_limit_value = 32'h0000_0100;
+  endfunction
+
+  function automatic void latency_change(input logic [15:0] value, input longint first, input longint last);
+    for (int t = 0; t < TYPES; t++) begin
+      latency_old[t] = latency_at(t, cycle);
+      latency_new[t] = int'(value[4*t +: 4]);
+    end
+    latency_from = first;
+    latency_until = last;
+  endfunction
+
+  // scoreboard
+  function automatic void drop_events();
+    for (int t = 0; t < TYPES; t++) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        held_field[t][f].delete();
+        held_edge[t][f].delete();
+      end
+      accepted[t] = 0;
+      issued[t] = 0;
+    end
+    held_total = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_free_from[s] = 0;
+      slot_touched[s] = 1'b0;
+    end
+  endfunction
+
+  function automatic void record_transfer(input int t);
+    int f;
+    f = int'(in_flow[t]);
+    held_field[t][f].push_back(in_field[t]);
+    held_edge[t][f].push_back(cycle);
+    held_total++;
+    accepted[t]++;
+    last_transfer[t] = cycle;
+    slot_touched[f % SLOTS] = 1'b1;
+  endfunction
+
+  task automatic watch_issues();
+    int count;
+    int f;
+    int s;
+    longint latency;
+    longint free_from [SLOTS];
+    for (int k = 0; k < SLOTS; k++) free_from[k] = slot_free_from[k];
+
+    count = 0;
+    for (int t = 0; t < TYPES; t++) begin
+      if (!out_valid[t]) continue;
+      count++;
+      f = int'(out_flow[t]);
+      s = f % SLOTS;
+      issued[t]++;
+      issues_total++;
+      last_issue[t][f] = cycle;
+      last_progress = cycle;
+
+      for (int u = 0; u < t; u++) begin
+        if (out_valid[u] && out_flow[u] == out_flow[t])
+          fail($sformatf("flow %0d issued at ports %0d and %0d in one cycle", f, u, t));
+      end
+
+      if (held_field[t][f].size() == 0) begin
+        fail($sformatf("port %0d issued flow %0d field %h, which holds no accepted event", t, f, out_field[t]));
+      end else begin
+        if (held_field[t][f][0] !== out_field[t])
+          fail($sformatf("port %0d flow %0d issued field %h, expected %h (accepted at edge %0d)",
+                         t, f, out_field[t], held_field[t][f][0], held_edge[t][f][0]));
+        void'(held_field[t][f].pop_front());
+        void'(held_edge[t][f].pop_front());
+        held_total--;
+      end
+
+      if (cycle < slot_free_from[s])
+        fail($sformatf("port %0d flow %0d issued from slot %0d inside its mask, free from edge %0d",
+                       t, f, s, slot_free_from[s]));
+      latency = longint'(latency_at(t, cycle));
+      if (cycle + latency > free_from[s]) free_from[s] = cycle + latency;
+    end
+
+    for (int k = 0; k < SLOTS; k++) slot_free_from[k] = free_from[k];
+    if (count > peak) peak = count;
+  endtask
+
+  // ingress driver
+  function automatic int next_flow(input int t);
+    int k;
+    k = generated[t];
+    generated[t]++;
+    case (generator[t])
+      TRAFFIC_RESIDENT: return (k + 8 * t) % SLOTS;
+      TRAFFIC_MISS: return (37 * k + 128 * t) % FLOWS;
+      default: return pool[random_range(pool.size() - 1)];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    return $urandom();
+  endfunction
+
+  function automatic int random_range(input int top);
+    return int'($urandom_range(32'(top)));
+  endfunction
+
+  function automatic logic [31:0] next_field();
+    field_serial++;
+    return (32'(field_serial) * 32'h9E37_79B1) ^ field_key;
+  endfunction
+
+  task automatic drive_ingress();
+    for (int t = 0; t < TYPES; t++) begin
+      if (!presenting[t]) begin
+        if (send_flow[t].size() != 0 && send_at[t][0] <= cycle) begin
+          in_flow[t] = send_flow[t].pop_front();
+          void'(send_at[t].pop_front());
+          in_field[t] = next_field();
+          presenting[t] = 1'b1;
+        end else if (send_flow[t].size() == 0 && generator[t] != TRAFFIC_OFF
+                     && random_range(99) < offer_percent) begin
+          in_flow[t] = 9'(next_flow(t));
+          in_field[t] = next_field();
+          presenting[t] = 1'b1;
+        end
+      end
+      in_valid[t] = presenting[t];
+
+      if (in_ready[t] && cycle >= ready_low_from[t])
+        fail($sformatf("port %0d ready high while disabled (since edge %0d)", t, ready_low_from[t]));
+      if (in_ready[t] && clk_sweeping(cycle))
+        fail($sformatf("port %0d ready high in reset or sweep", t));
+
+      if (presenting[t] && in_ready[t]) begin
+        record_transfer(t);
+        presenting[t] = 1'b0;
+      end
+    end
+  endtask
+
+  // register port
+  function automatic logic [31:0] register_expect(input logic [11:0] address, output logic [31:0] mask);
+    logic [9:0] word;
+    word = address[11:2];
+    mask = 32'hFFFF_FFFF;
+    case (word)
+      ADDR_ID[11:2]: return ID_VALUE;
+      ADDR_CTRL[11:2]: begin
+        mask = 32'h0000_010F;
+        return ctrl_value & 32'h0000_000F;
+      end
+      ADDR_LATENCY[11:2]: begin
+        mask = 32'h0000_FFFF;
+        return latency_value;
+      end
+      ADDR_WAIT_LIMIT[11:2]: begin
+        mask = 32'h0000_FFFF;
+        return wait_limit_value;
+      end
+      ADDR_STATUS[11:2]: begin
+        mask = 32'h8000_0000;
+        return 32'h0;
+      end
+      default: begin
+        if (word == ADDR_MAX_WAIT[11:2] || (word >= ADDR_ACCEPTED[11:2] && word <= ADDR_MISSES[11:2]))
+          mask = 32'h0;
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] value;
+    value = old;
+    for (int b = 0; b < 4; b++) if (strobe[b]) value[8*b +: 8] = data[8*b +: 8];
+    return value;
+  endfunction
+
+  task automatic apply_write();
+    logic [9:0] word;
+    logic [31:0] previous;
+    word = write_address[11:2];
+    if (word == ADDR_CTRL[11:2]) begin
+      previous = ctrl_value;
+      ctrl_value = merge(ctrl_value, write_data, write_strobe);
+      for (int t = 0; t < TYPES; t++) begin
+        if (ctrl_value[t]) begin
+          ready_low_from[t] = NEVER;
+          disable_waits_response[t] = 1'b0;
+        end else if (previous[t]) begin
+          disable_waits_response[t] = 1'b1;
+        end
+      end
+      if (write_strobe[1] && write_data[8]) begin
+        for (int t = 0; t < TYPES; t++) begin
+          accepted[t] = 0;
+          issued[t] = 0;
+        end
+      end
+    end else if (word == ADDR_LATENCY[11:2]) begin
+      latency_value = merge(latency_value, write_data, write_strobe);
+      latency_change(latency_value[15:0], cycle + 1, NEVER);
+    end else if (word == ADDR_WAIT_LIMIT[11:2]) begin
+      wait_limit_value = merge(wait_limit_value, write_data, write_strobe);
+    end
+  endtask
+
+  task automatic drive_register_port();
+    bit ar_taken;
+    bit w_taken;
+    logic [31:0] mask;
+
+    // requests taken at the last edge
+    if (write_taken) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      write_taken = 1'b0;
+    end
+    if (read_taken) begin
+      s_axil_arvalid = 1'b0;
+      read_taken = 1'b0;
+    end
+
+    // present new requests
+    if (write_wanted && !s_axil_awvalid && !write_waits_response && cycle >= write_from) begin
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_awaddr = write_address;
+      s_axil_wdata = write_data;
+      s_axil_wstrb = write_strobe;
+    end
+    if (read_wanted && !s_axil_arvalid && !read_waits_response && cycle >= read_from) begin
+      s_axil_arvalid = 1'b1;
+      s_axil_araddr = read_address;
+    end
+    s_axil_bready = 1'b1;
+    s_axil_rready = !hold_rready;
+
+    // protocol
+    if (cycle >= ctl_rst_fall + CTL_RESET_DELAY) begin
+      if (s_axil_awready !== s_axil_wready)
+        fail("awready and wready differ");
+      if (s_axil_bvalid && s_axil_bresp != 2'b00)
+        fail($sformatf("bresp %0d", s_axil_bresp));
+      if (s_axil_rvalid && s_axil_rresp != 2'b00)
+        fail($sformatf("rresp %0d", s_axil_rresp));
+    end
+    if (ctl_in_reset(cycle) && (s_axil_bvalid || s_axil_rvalid))
+      fail("bvalid or rvalid high while ctl_clk is in reset");
+    if ((ctl_in_reset(cycle) || (cycle >= rst_fall + CLK_RESET_DELAY + 2 && cycle <= rst_rise + 1))
+        && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail("register port ready while a domain is in reset");
+
+    // handshakes, the read ahead of a write taken at the same edge
+    ar_taken = s_axil_arvalid && s_axil_arready;
+    w_taken = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+    if (ar_taken) begin
+      read_expect = register_expect(s_axil_araddr, mask);
+      read_expect_mask = mask;
+      read_accept_edge = cycle;
+      read_waits_response = 1'b1;
+      read_taken = 1'b1;
+      read_wanted = 1'b0;
+    end
+    if (w_taken) begin
+      apply_write();
+      write_accept_edge = cycle;
+      write_waits_response = 1'b1;
+      write_taken = 1'b1;
+      write_wanted = 1'b0;
+    end
+
+    if (s_axil_bvalid && s_axil_bready && cycle >= ctl_rst_fall + CTL_RESET_DELAY) begin
+      if (!write_waits_response) begin
+        fail("bvalid without a write");
+      end else begin
+        write_waits_response = 1'b0;
+        write_done = 1'b1;
+        if (latency_until == NEVER) latency_until = cycle + EFFECT_DELAY + GRANT_TO_ISSUE;
+        for (int t = 0; t < TYPES; t++) begin
+          if (disable_waits_response[t]) begin
+            ready_low_from[t] = cycle + EFFECT_DELAY + 1;
+            disable_waits_response[t] = 1'b0;
+          end
+        end
+      end
+    end
+    if (s_axil_rvalid && s_axil_rready && cycle >= ctl_rst_fall + CTL_RESET_DELAY) begin
+      if (!read_waits_response) begin
+        fail("rvalid without a read");
+      end else begin
+        read_waits_response = 1'b0;
+        read_done = 1'b1;
+        read_data = s_axil_rdata;
+        if (((s_axil_rdata ^ read_expect) & read_expect_mask) != 0)
+          fail($sformatf("read of %h returned %h, expected %h under mask %h",
+                         read_address, s_axil_rdata, read_expect, read_expect_mask));
+      end
+    end
+  endtask
+
+  // resets at the pins
+  task automatic drive_resets();
+    if (rst_n && rst_request) begin
+      rst_n = 1'b0;
+      rst_fall = cycle;
+      rst_rise = NEVER;
+    end else if (!rst_n && !rst_request) begin
+      rst_n = 1'b1;
+      rst_rise = cycle;
+      ready_back = 0;
+    end
+
+    if (ctl_rst_n && ctl_rst_request) begin
+      ctl_rst_n = 1'b0;
+      ctl_rst_fall = cycle;
+      ctl_rst_rise = NEVER;
+
+      // a response owed now is dropped
+      write_wanted = 1'b0;
+      read_wanted = 1'b0;
+      write_waits_response = 1'b0;
+      read_waits_response = 1'b0;
+      write_taken = 1'b0;
+      read_taken = 1'b0;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      mirror_reset();
+      latency_change(latency_value[15:0], cycle, cycle + CTL_RESET_DELAY + EFFECT_DELAY + GRANT_TO_ISSUE);
+      for (int t = 0; t < TYPES; t++) begin
+        ready_low_from[t] = NEVER;
+        disable_waits_response[t] = 1'b0;
+      end
+    end else if (!ctl_rst_n && !ctl_rst_request) begin
+      ctl_rst_n = 1'b1;
+      ctl_rst_rise = cycle;
+    end
+  endtask
+
+  // One step per clk cycle. Each process draws from its own generator, so
+  // this one is seeded here.
+  always @(negedge clk) begin
+    if (!seeded) begin
+      void'($urandom(seed + 1));
+      seeded = 1'b1;
+    end
+    cycle++;
+    drive_resets();
+
+    // the clk domain is surely in reset here: events taken before are lost
+    if (cycle == rst_fall + CLK_RESET_DELAY) drop_events();
+
+    // nothing is judged before the first reset has acted
+    if (cycle >= 1 + CLK_RESET_DELAY) begin
+      if ($isunknown(out_valid) || $isunknown(in_ready))
+        fail($sformatf("unknown control output: out_valid %b in_ready %b", out_valid, in_ready));
+      if (clk_in_reset(cycle) && out_valid != 0)
+        fail($sformatf("issue valid %b while clk is in reset", out_valid));
+      if (!clk_in_reset(cycle)) watch_issues();
+      if (cycle > rst_rise && ready_back == 0 && (in_ready & ctrl_value[3:0]) != 0) begin
+        ready_back = cycle;
+        $display("ready back %0d edges after the reset pin rose", cycle - rst_rise);
+      end
+      if (cycle == rst_rise + READY_BOUND && ready_back == 0 && ctrl_value[3:0] != 0)
+        fail($sformatf("ingress ready not back %0d edges after the reset", READY_BOUND));
+      drive_ingress();
+    end
+
+    if (!ctl_clk && cycle >= ctl_rst_fall + CTL_RESET_DELAY) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+        fail("unknown register port control output");
+    end
+    if (!ctl_clk) drive_register_port();
+
+    if (cycle > max_cycles) begin
+      fail("watchdog: run too long");
+      finish();
+    end
+    if (held_total > 0 && cycle - last_progress > 4000) begin
+      fail($sformatf("watchdog: %0d events held and none issued for 4000 cycles", held_total));
+      finish();
+    end
+    if (held_total == 0) last_progress = cycle;
+  end
+
+  // test steps
+
+  task automatic finish();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_done = 1'b0;
+    write_wanted = 1'b1;
+    wait_write();
+  endtask
+
+  task automatic wait_write();
+    longint start;
+    start = cycle;
+    while (!write_done && cycle - start < RESPONSE_BOUND) @(posedge clk);
+    if (!write_done) begin
+      fail($sformatf("no response to the write of %h within %0d cycles", write_address, RESPONSE_BOUND));
+      finish();
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    read_address = address;
+    read_done = 1'b0;
+    read_wanted = 1'b1;
+    wait_read();
+    data = read_data;
+  endtask
+
+  task automatic wait_read();
+    longint start;
+    start = cycle;
+    while (!read_done && cycle - start < RESPONSE_BOUND) @(posedge clk);
+    if (!read_done) begin
+      fail($sformatf("no response to the read of %h within %0d cycles", read_address, RESPONSE_BOUND));
+      finish();
+    end
+  endtask
+
+  task automatic register_check(input logic [11:0] address, input logic [31:0] expect_value,
+                                input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    register_read(address, data);
+    if (((data ^ expect_value) & mask) != 0)
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expect_value, mask));
+  endtask
+
+  task automatic send(input int t, input int flow, input longint at = 0);
+    send_flow[t].push_back(9'(flow));
+    send_at[t].push_back(at);
+  endtask
+
+  task automatic stop_traffic();
+    for (int t = 0; t < TYPES; t++) generator[t] = TRAFFIC_OFF;
+  endtask
+
+  function automatic bit ingress_quiet();
+    for (int t = 0; t < TYPES; t++)
+      if (presenting[t] || send_flow[t].size() != 0 || generator[t] != TRAFFIC_OFF) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // every accepted event must issue; then the counters settle
+  task automatic drain(input longint bound = 3000);
+    longint start;
+    start = cycle;
+    stop_traffic();
+    while (!(ingress_quiet() && held_total == 0) && cycle - start < bound) @(posedge clk);
+    if (held_total != 0 || !ingress_quiet()) begin
+      fail($sformatf("%0d accepted events not issued after %0d cycles", held_total, bound));
+      for (int t = 0; t < TYPES; t++)
+        for (int f = 0; f < FLOWS; f++)
+          if (held_field[t][f].size() != 0)
+            $display("  port %0d flow %0d holds %0d, oldest accepted at edge %0d",
+                     t, f, held_field[t][f].size(), held_edge[t][f][0]);
+    end
+    cycles(16);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int t = 0; t < TYPES; t++) begin
+      register_read(ADDR_ACCEPTED + 12'(4 * t), value);
+      if (value != 32'(accepted[t]))
+        fail($sformatf("ACCEPTED[%0d] %0d, transfers seen %0d", t, value, accepted[t]));
+      register_read(ADDR_ISSUED + 12'(4 * t), value);
+      if (value != 32'(issued[t]))
+        fail($sformatf("ISSUED[%0d] %0d, issues seen %0d", t, value, issued[t]));
+    end
+  endtask
+
+  function automatic int touched_slots();
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) count += slot_touched[s];
+    return count;
+  endfunction
+
+  // after a drain every slot that got an event holds a flow and nothing waits
+  task automatic check_settled();
+    logic [31:0] value;
+    register_read(ADDR_STATUS, value);
+    if (value[5:0] != 6'(touched_slots()) || value[6] || value[25:16] != 0 || value[31])
+      fail($sformatf("STATUS %h after drain, expected %0d resident slots and nothing waiting",
+                     value, touched_slots()));
+    register_check(ADDR_MAX_WAIT, 32'h0, 32'h0000_FFFF);
+  endtask
+
+  task automatic counter_read(input logic [11:0] address, output logic [31:0] value);
+    register_read(address, value);
+  endtask
+
+  task automatic wait_ready(input longint bound = 200);
+    longint start;
+    start = cycle;
+    while ((in_ready & ctrl_value[3:0]) != ctrl_value[3:0] && cycle - start < bound) @(posedge clk);
+    if ((in_ready & ctrl_value[3:0]) != ctrl_value[3:0])
+      fail($sformatf("ingress ready %b not back after %0d cycles", in_ready, bound));
+  endtask
+
+  task automatic start_generators(input int mode, input int percent = 100);
+    offer_percent = percent;
+    for (int t = 0; t < TYPES; t++) begin
+      generator[t] = mode;
+      generated[t] = 0;
+    end
+  endtask
+
+  task automatic wait_issue(input int t, input int flow, input longint after, input longint bound,
+                            output longint seen_edge);
+    longint start;
+    start = cycle;
+    while (last_issue[t][flow] <= after && cycle - start < bound) @(posedge clk);
+    seen_edge = last_issue[t][flow];
+    if (seen_edge <= after) fail($sformatf("flow %0d port %0d did not issue within %0d cycles", flow, t, bound));
+  endtask
+
+  task automatic wait_accepted(input int t, input longint target, output longint seen_edge);
+    while (accepted[t] < target) @(posedge clk);
+    seen_edge = last_transfer[t];
+  endtask
+
+  task automatic wait_transfer(input int t, input longint after, output longint seen_edge);
+    while (last_transfer[t] <= after) @(posedge clk);
+    seen_edge = last_transfer[t];
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    longint start;
+    longint issues_start;
+    int window;
+    real rate;
+    real bar;
+
+    window = 2400;
+    start_generators(TRAFFIC_RESIDENT);
+    cycles(800);
+    start = cycle;
+    issues_start = issues_total;
+    $display("FIGURE workload_start_ns %0d", longint'((real'(start) - 0.5) * period_ns));
+    cycles(window);
+    rate = real'(issues_total - issues_start) / real'(window);
+    $display("FIGURE workload_end_ns %0d", longint'((real'(cycle) - 0.5) * period_ns));
+    $display("FIGURE sustained_rate %0.2f", rate);
+    bar = 0.75 * ((SLOTS / 8.0) < 4.0 ? SLOTS / 8.0 : 4.0);
+    if (rate < bar) fail($sformatf("sustained rate %0.2f below %0.2f", rate, bar));
+    drain();
+    check_counters();
+    check_settled();
+  endtask
+
+  task automatic test_latency();
+    longint worst;
+    int flow;
+    longint sent;
+    longint seen;
+
+    worst = 0;
+    for (int t = 0; t < TYPES; t++) begin
+      flow = 5 + 8 * t;
+      send(t, flow);
+      drain();
+      cycles(30);
+      send(t, flow);
+      wait_transfer(t, cycle, sent);
+      wait_issue(t, flow, sent, 100, seen);
+      $display("port %0d idle issue %0d cycles", t, seen - sent);
+      if (seen - sent > worst) worst = seen - sent;
+      drain();
+    end
+    $display("FIGURE idle_issue_cycles %0d", worst);
+    if (worst > longint'(IDLE_BOUND)) fail($sformatf("idle issue takes %0d cycles, limit %0d", worst, IDLE_BOUND));
+    check_counters();
+  endtask
+
+  task automatic test_peak();
+    longint at;
+    int flows [$];
+    for (int t = 0; t < TYPES; t++) flows.push_back(3 + 8 * t);
+    for (int t = 0; t < TYPES; t++) send(t, flows[t]);
+    drain();
+    cycles(20);
+    at = cycle + 4;
+    for (int t = 0; t < TYPES; t++) send(t, flows[t], at);
+    drain();
+    start_generators(TRAFFIC_RESIDENT);
+    cycles(300);
+    drain();
+    $display("FIGURE peak_issues %0d", peak);
+    if (peak < 4) fail($sformatf("peak %0d issues in a cycle, expected 4", peak));
+    check_counters();
+  endtask
+
+  task automatic test_miss();
+    longint start;
+    longint transfers_start;
+    logic [31:0] misses_start;
+    logic [31:0] misses_end;
+    logic [31:0] misses;
+    logic [31:0] swaps;
+    int window;
+    real rate;
+
+    window = 1600;
+    start_generators(TRAFFIC_MISS);
+    cycles(300);
+    counter_read(ADDR_MISSES, misses_start);
+    start = cycle;
+    transfers_start = accepted[0] + accepted[1] + accepted[2] + accepted[3];
+    cycles(window);
+    rate = real'(accepted[0] + accepted[1] + accepted[2] + accepted[3] - transfers_start) / real'(window);
+    counter_read(ADDR_MISSES, misses_end);
+    $display("FIGURE miss_rate %0.2f", rate);
+    $display("misses %0d in %0d cycles", misses_end - misses_start, cycle - start);
+
+    // the miss path takes at most one event per cycle
+    misses = misses_end - misses_start;
+    if (longint'(misses) > cycle - start + 8)
+      fail($sformatf("%0d misses in %0d cycles", misses, cycle - start));
+    drain(6000);
+    check_counters();
+    counter_read(ADDR_SWAPS, swaps);
+    if (swaps < SLOTS) fail($sformatf("only %0d swaps with many flows per slot", swaps));
+    check_settled();
+  endtask
+
+  task automatic popenq_sweep();
+    int flows [TYPES];
+    longint at;
+    for (int spacing = 0; spacing <= 10; spacing++) begin
+      for (int t = 0; t < TYPES; t++) flows[t] = 8 * t + spacing % 8;
+      for (int t = 0; t < TYPES; t++) send(t, flows[t]);
+      drain();
+      cycles(20);
+      at = cycle + 4;
+      for (int t = 0; t < TYPES; t++) begin
+        send(t, flows[t], at);
+        send(t, flows[t], at + 1 + longint'(spacing));
+      end
+      drain();
+    end
+  endtask
+
+  task automatic test_popenq();
+    popenq_sweep();
+    register_write(ADDR_LATENCY, 32'h0000_1010);
+    popenq_sweep();
+    register_write(ADDR_LATENCY, 32'h0000_8F38);
+    popenq_sweep();
+    check_counters();
+    check_settled();
+  endtask
+
+  task automatic test_swap();
+    logic [31:0] swaps;
+    int a;
+    int b;
+    int port_a;
+    int port_b;
+    longint at;
+
+    // resident flow gets an event as a waiting flow arrives (sweep of the gap)
+    for (int spacing = 0; spacing <= 12; spacing++) begin
+      a = (spacing % 2 == 0) ? 4 : 4 + SLOTS;
+      b = (spacing % 2 == 0) ? 4 + SLOTS : 4;
+      port_a = (spacing % 4 < 2) ? T_NET : T_TMR;
+      port_b = (spacing % 4 < 2) ? T_APP : T_FBK;
+      send(port_a, a);
+      drain();
+      at = cycle + 4;
+      send(port_a, a, at);
+      send(port_b, b, at);
+      send(port_a, a, at + longint'(spacing));
+      drain();
+    end
+
+    // an event of an idle resident flow as its swap starts (sweep of the gap)
+    for (int spacing = 0; spacing <= 15; spacing++) begin
+      a = (spacing % 2 == 0) ? 5 : 5 + SLOTS;
+      b = (spacing % 2 == 0) ? 5 + SLOTS : 5;
+      port_a = spacing % 4;
+      port_b = (spacing + 1) % 4;
+      send(port_a, a);
+      drain();
+      at = cycle + 4;
+      send(port_b, b, at);
+      send(port_a, a, at + longint'(spacing));
+      drain();
+    end
+
+    // back-to-back events of a flow that is being filled (sweep of the gap)
+    for (int spacing = 0; spacing <= 10; spacing++) begin
+      a = 6 + SLOTS * (spacing % 3);
+      b = 6 + SLOTS * ((spacing + 1) % 3);
+      port_a = spacing % 4;
+      send(port_a, a);
+      drain();
+      at = cycle + 4;
+      send(port_a, b, at);
+      send(port_a, b, at + 1 + longint'(spacing));
+      send((port_a + 1) % 4, b, at + longint'(spacing) / 2);
+      drain();
+    end
+
+    // three flows on each of eight slots, in bursts
+    pool.delete();
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 3; k++) pool.push_back(s * 3 + 1 + k * SLOTS);
+    for (int burst = 0; burst < 24; burst++) begin
+      if (burst == 8) register_write(ADDR_WAIT_LIMIT, 32'd24);
+      if (burst == 16) register_write(ADDR_WAIT_LIMIT, 32'd0);
+      start_generators(TRAFFIC_POOL, 30 + random_range(60));
+      cycles(20 + random_range(50));
+      stop_traffic();
+      cycles(random_range(40));
+    end
+    drain(6000);
+    check_counters();
+    counter_read(ADDR_SWAPS, swaps);
+    $display("swaps %0d", swaps);
+    if (swaps < 40) fail($sformatf("only %0d swaps, the directed steps alone make 40", swaps));
+    check_settled();
+  endtask
+
+  task automatic test_drain();
+    longint start;
+    longint third;
+    longint seen;
+    logic [31:0] stall;
+    logic [31:0] value;
+    longint age_limit;
+
+    // a full waiting flow behind a resident flow that is never idle
+    register_write(ADDR_WAIT_LIMIT, 32'd0);
+    send(T_APP, 0);
+    drain();
+    start = cycle + 4;
+    for (int k = 0; k < 100; k++) send(T_APP, 0, start + 6 * longint'(k));
+    for (int k = 0; k < 3; k++) send(T_NET, SLOTS, start + 100 + longint'(k));
+    wait_accepted(T_NET, accepted[T_NET] + 3, third);
+    wait_issue(T_NET, SLOTS, third, DRAIN_BOUND + 100, seen);
+    $display("first issue of the full flow %0d cycles after its third transfer", seen - third);
+    if (seen - third > DRAIN_BOUND + MISS_PATH + GRANT_TO_ISSUE)
+      fail($sformatf("full-flow stall lasted about %0d cycles, bound %0d", seen - third, DRAIN_BOUND));
+    drain();
+    counter_read(ADDR_STALL + 12'(4 * T_NET), stall);
+    $display("drain stall %0d cycles", stall);
+    if (stall == 0 || longint'(stall) > DRAIN_BOUND)
+      fail($sformatf("STALL[net] %0d, expected 1 to %0d", stall, DRAIN_BOUND));
+    check_counters();
+
+    // with the age rule off a single waiting event stays out while the resident flow is busy
+    start = cycle + 4;
+    for (int k = 0; k < 60; k++) send(T_APP, 0, start + 6 * longint'(k));
+    send(T_TMR, 2 * SLOTS, start + 60);
+    wait_accepted(T_TMR, accepted[T_TMR] + 1, third);
+    while (send_flow[T_APP].size() != 0) @(posedge clk);
+    if (last_issue[T_TMR][2 * SLOTS] > third)
+      fail($sformatf("waiting flow came in at edge %0d with the age rule off and the resident flow busy",
+                     last_issue[T_TMR][2 * SLOTS]));
+    drain();
+
+    // one waiting event, released by the age rule
+    age_limit = 64;
+    register_write(ADDR_WAIT_LIMIT, 32'(age_limit));
+    start = cycle + 4;
+    for (int k = 0; k < 100; k++) send(T_APP, 0, start + 6 * longint'(k));
+    send(T_TMR, 2 * SLOTS, start + 100);
+    wait_accepted(T_TMR, accepted[T_TMR] + 1, third);
+    cycles(int'(MISS_PATH) + 8);
+    register_read(ADDR_STATUS, value);
+    if (value[25:16] != 1) fail($sformatf("STATUS %h, expected one waiting flow", value));
+
+    // MAX_WAIT while the flow waits, from well after the miss path has taken it
+    while (cycle - third < age_limit - 4) begin
+      register_read(ADDR_MAX_WAIT, value);
+      if (value[15:0] == 0 || longint'(value[15:0]) > cycle - third)
+        fail($sformatf("MAX_WAIT %0d, %0d cycles after the transfer of the only waiting event",
+                       value[15:0], cycle - third));
+    end
+    wait_issue(T_TMR, 2 * SLOTS, third, age_limit + DRAIN_BOUND + 100, seen);
+    $display("waiting event issued %0d cycles after its transfer", seen - third);
+    if (seen - third > age_limit + DRAIN_BOUND + MISS_PATH)
+      fail($sformatf("age rule released a waiting event after %0d cycles", seen - third));
+    drain();
+    check_counters();
+    check_settled();
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint sent;
+    longint seen;
+    int flows [$];
+
+    // identity and reset values
+    register_check(ADDR_ID, ID_VALUE);
+    register_check(ADDR_CTRL, 32'h0000_000F);
+    register_check(ADDR_LATENCY, 32'h0000_8888);
+    register_check(ADDR_WAIT_LIMIT, 32'h0000_0100);
+    register_check(ADDR_STATUS, 32'h0, 32'h83FF_007F);
+    register_check(ADDR_MAX_WAIT, 32'h0, 32'h0000_FFFF);
+    for (int k = 0; k < 15; k++) register_check(ADDR_ACCEPTED + 12'(4 * k), 32'h0);
+
+    // unmapped addresses read 0 and ignore writes
+    register_write(12'h018, 32'hFFFF_FFFF);
+    register_write(12'h05C, 32'hFFFF_FFFF);
+    register_write(12'hFFC, 32'hFFFF_FFFF);
+    register_check(12'h018, 32'h0);
+    register_check(12'h01C, 32'h0);
+    register_check(12'h05C, 32'h0);
+    register_check(12'h060, 32'h0);
+    register_check(12'h100, 32'h0);
+    register_check(12'hFFC, 32'h0);
+
+    // read-only registers ignore writes
+    register_write(ADDR_ID, 32'h0);
+    register_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    register_write(ADDR_ISSUED, 32'h1234);
+    register_check(ADDR_ID, ID_VALUE);
+    register_check(ADDR_ISSUED, 32'h0);
+    register_check(ADDR_CTRL, 32'h0000_000F);
+    register_check(ADDR_LATENCY, 32'h0000_8888);
+    register_check(ADDR_WAIT_LIMIT, 32'h0000_0100);
+
+    // read and write, the low address bits ignored
+    register_write(ADDR_LATENCY, 32'h0000_1234);
+    register_read(ADDR_LATENCY | 12'h2, value);
+    register_write(ADDR_WAIT_LIMIT | 12'h1, 32'h0000_BEEF);
+    register_read(ADDR_WAIT_LIMIT, value);
+    register_write(ADDR_CTRL, 32'h0000_0005);
+    register_read(ADDR_CTRL, value);
+    register_write(ADDR_CTRL, 32'h0000_000F);
+
+    // byte strobes
+    register_write(ADDR_LATENCY, 32'h0000_8888);
+    register_write(ADDR_LATENCY, 32'hABCD_1234, 4'b0001);
+    register_check(ADDR_LATENCY, 32'h0000_8834, 32'h0000_FFFF);
+    register_write(ADDR_LATENCY, 32'hABCD_5678, 4'b0010);
+    register_check(ADDR_LATENCY, 32'h0000_5634, 32'h0000_FFFF);
+    register_write(ADDR_WAIT_LIMIT, 32'h00FF_0000, 4'b0100);
+    register_check(ADDR_WAIT_LIMIT, 32'h0000_BEEF, 32'h0000_FFFF);
+    register_write(ADDR_CTRL, 32'h0000_0000, 4'b0010);
+    register_check(ADDR_CTRL, 32'h0000_000F, 32'h0000_010F);
+    register_write(ADDR_LATENCY, 32'h0000_8888);
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_0100);
+
+    // read and write of one register presented together
+    for (int order = 0; order < 3; order++) begin
+      previous = latency_value;
+      write_address = ADDR_LATENCY;
+      write_data = 32'h0000_2468 + 32'(order);
+      write_strobe = 4'hF;
+      read_address = ADDR_LATENCY;
+      write_done = 1'b0;
+      read_done = 1'b0;
+      write_from = cycle + (order == 2 ? 4 : 0);
+      read_from = cycle + (order == 1 ? 4 : 0);
+      write_wanted = 1'b1;
+      read_wanted = 1'b1;
+      wait_write();
+      wait_read();
+      if (read_accept_edge == write_accept_edge && read_data[15:0] != previous[15:0])
+        fail($sformatf("read with a write in one cycle returned %h, expected the old %h", read_data, previous));
+      $display("read taken at edge %0d, write at edge %0d, read %h", read_accept_edge, write_accept_edge,
+               read_data);
+      write_from = 0;
+      read_from = 0;
+    end
+    register_write(ADDR_LATENCY, 32'h0000_8888);
+
+    // one event each to flows of distinct empty slots
+    flows = '{3, 9 + SLOTS, 8 + 2 * SLOTS, 13, 4 + 3 * SLOTS, 5 * SLOTS - 1};
+    foreach (flows[i]) begin
+      send(i % TYPES, flows[i]);
+      cycles(40);
+    end
+    drain();
+    check_counters();
+    register_check(ADDR_MISSES, 32'(flows.size()));
+    register_check(ADDR_SWAPS, 32'(flows.size()));
+    register_check(ADDR_REFILLS, 32'h0);
+    for (int t = 0; t < TYPES; t++) register_check(ADDR_STALL + 12'(4 * t), 32'h0);
+    register_check(ADDR_STATUS, 32'(flows.size()), 32'h83FF_007F);
+    register_check(ADDR_MAX_WAIT, 32'h0, 32'h0000_FFFF);
+
+    // one refill: two events held while the slot is masked
+    register_write(ADDR_LATENCY, 32'h0000_88F8);
+    send(T_APP, 3);
+    wait_transfer(T_APP, cycle, sent);
+    wait_issue(T_APP, 3, sent, 50, seen);
+    send(T_NET, 3);
+    send(T_NET, 3);
+    drain();
+    register_check(ADDR_REFILLS, 32'h1);
+    check_counters();
+
+    // full-flow stall: four events while the slot is masked
+    send(T_APP, 3);
+    wait_transfer(T_APP, cycle, sent);
+    wait_issue(T_APP, 3, sent, 50, seen);
+    for (int k = 0; k < 4; k++) send(T_NET, 3);
+    drain();
+    counter_read(ADDR_STALL + 12'(4 * T_NET), value);
+    if (value == 0) fail("STALL[net] 0 after a full-flow stall");
+    for (int t = 1; t < TYPES; t++) register_check(ADDR_STALL + 12'(4 * t), 32'h0);
+    register_write(ADDR_LATENCY, 32'h0000_8888);
+    check_counters();
+
+    // counter clear only with byte 1 written
+    register_write(ADDR_CTRL, 32'h0000_010F, 4'b0001);
+    check_counters();
+    register_write(ADDR_CTRL, 32'h0000_010F);
+    register_check(ADDR_CTRL, 32'h0000_000F, 32'h0000_010F);
+    for (int k = 0; k < 15; k++) register_check(ADDR_ACCEPTED + 12'(4 * k), 32'h0);
+    check_counters();
+
+    // disable a port while it is offered events
+    start_generators(TRAFFIC_RESIDENT);
+    cycles(100);
+    register_write(ADDR_CTRL, 32'h0000_000B);
+    cycles(120);
+    register_write(ADDR_CTRL, 32'h0000_0004);
+    cycles(120);
+    register_write(ADDR_CTRL, 32'h0000_000F);
+    cycles(100);
+
+    // latency changes while traffic runs
+    register_write(ADDR_LATENCY, 32'h0000_4321);
+    cycles(150);
+    register_write(ADDR_LATENCY, 32'h0000_F0F1);
+    cycles(150);
+    register_write(ADDR_LATENCY, 32'h0000_8888);
+    cycles(100);
+    drain();
+    check_counters();
+    check_settled();
+  endtask
+
+  task automatic test_rst();
+    logic [31:0] value;
+    longint release_edge;
+    longint target;
+
+    // clk-domain reset in mid-traffic
+    register_write(ADDR_LATENCY, 32'h0000_6868);
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_0040);
+    pool.delete();
+    for (int k = 0; k < 96; k++) pool.push_back(k * 5);
+    start_generators(TRAFFIC_POOL, 70);
+    cycles(200);
+    start_generators(TRAFFIC_RESIDENT);
+    cycles(200);
+    rst_request = 1'b1;
+    cycles(12);
+    rst_request = 1'b0;
+    release_edge = cycle + 1;
+    register_read(ADDR_LATENCY, value);
+    $display("register read presented as the reset pin rose returned at edge %0d", cycle);
+    if (value[15:0] != 16'h6868) fail($sformatf("LATENCY %h after a clk reset, expected 6868", value));
+    register_read(ADDR_STATUS, value);
+    if (cycle < release_edge + SWEEP - 4 && !value[6])
+      fail($sformatf("STATUS %h during the sweep, sweep bit clear", value));
+    wait_ready(150);
+    cycles(300);
+    drain(6000);
+    check_counters();
+    check_settled();
+
+    // a write in flight as the clk reset starts, then the first access a few
+    // ctl_clk cycles after it ends
+    for (int k = 0; k < 4; k++) begin
+      write_address = ADDR_WAIT_LIMIT;
+      write_data = 32'h0000_0040 + 32'(k);
+      write_strobe = 4'hF;
+      write_done = 1'b0;
+      write_wanted = 1'b1;
+      cycles(k);
+      rst_request = 1'b1;
+      cycles(8);
+      rst_request = 1'b0;
+      cycles(2 * k);
+      register_check(ADDR_LATENCY, 32'h0000_6868, 32'h0000_FFFF);
+      wait_write();
+      register_check(ADDR_WAIT_LIMIT, 32'h0000_0040 + 32'(k), 32'h0000_FFFF);
+      wait_ready(150);
+    end
+
+    // ctl_clk-domain reset in mid-traffic, with a read response owed
+    register_write(ADDR_CTRL, 32'h0000_000E);
+    register_write(ADDR_LATENCY, 32'h0000_3456);
+    start_generators(TRAFFIC_POOL, 70);
+    generator[T_NET] = TRAFFIC_OFF;
+    send(T_NET, 7);
+    cycles(200);
+    target = accepted[T_NET] + 1;
+    hold_rready = 1'b1;
+    read_address = ADDR_CTRL;
+    read_done = 1'b0;
+    read_wanted = 1'b1;
+    while (!read_waits_response) @(posedge clk);
+    cycles(6);
+    ctl_rst_request = 1'b1;
+    cycles(int'(CTL_RESET_DELAY + EFFECT_DELAY + 3));
+    if (accepted[T_NET] < target)
+      fail("network port still disabled after CTRL returned to its reset value");
+    hold_rready = 1'b0;
+    ctl_rst_request = 1'b0;
+    register_check(ADDR_CTRL, 32'h0000_000F);
+    register_check(ADDR_LATENCY, 32'h0000_8888);
+    register_check(ADDR_WAIT_LIMIT, 32'h0000_0100);
+    cycles(100);
+
+    // first register access a few ctl_clk cycles after a ctl_clk reset
+    for (int k = 0; k < 4; k++) begin
+      register_write(ADDR_WAIT_LIMIT, 32'h0000_0055);
+      ctl_rst_request = 1'b1;
+      cycles(8);
+      ctl_rst_request = 1'b0;
+      cycles(2 * k);
+      register_check(ADDR_WAIT_LIMIT, 32'h0000_0100);
+    end
+    cycles(100);
+    drain(6000);
+    check_counters();
+    check_settled();
+  endtask
+
+  task automatic test_random();
+    logic [31:0] value;
+    int size;
+    for (int phase = 0; phase < 10; phase++) begin
+      pool.delete();
+      case (random_range(3))
+        0: size = 8;
+        1: size = 40;
+        2: size = 100;
+        default: size = FLOWS;
+      endcase
+      for (int k = 0; k < size; k++) pool.push_back(random_range(FLOWS - 1));
+      start_generators(TRAFFIC_POOL, 10 + random_range(90));
+      cycles(50 + random_range(100));
+      case (random_range(4))
+        0: register_write(ADDR_LATENCY, random_word());
+        1: register_write(ADDR_CTRL, {28'h0, 4'(random_word())});
+        2: register_write(ADDR_WAIT_LIMIT, 32'(random_range(300)));
+        3: register_write(ADDR_CTRL, 32'h0000_000F);
+        default: register_read(ADDR_STATUS, value);
+      endcase
+      cycles(100 + random_range(200));
+      if (random_range(3) == 0) begin
+        register_write(ADDR_CTRL, 32'h0000_000F);
+        drain(6000);
+        check_counters();
+      end
+    end
+    register_write(ADDR_CTRL, 32'h0000_000F);
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_0100);
+    drain(8000);
+    check_counters();
+    check_settled();
+  endtask
+
+  // run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    field_key = random_word();
+
+    // both resets from time zero
+    repeat (16) @(posedge clk);
+    rst_request = 1'b0;
+    ctl_rst_request = 1'b0;
+    wait_ready(150);
+    cycles(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "peak": test_peak();
+      "miss": test_miss();
+      "popenq": test_popenq();
+      "swap": test_swap();
+      "drain": test_drain();
+      "regs": test_regs();
+      "rst": test_rst();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
