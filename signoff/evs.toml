@@ -30,3 +30,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Port budgets that the limits leave open. Scan ports are idle in functional
+# operation and take the abutting edges' budget. In scan shift the tester
+# drives every port with 40% of the 10 ns period each way.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["net_*", "app_*", "tmr_*", "fbk_*", "s_axil_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

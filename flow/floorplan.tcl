@@ -1,0 +1,153 @@
+# Floorplan: outline, macro column, taps, scan swap, power grid and pins
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Area of the netlist
+
+# Flops count at the size of their scan twins, which replace them below.
+set cell_area 0.0
+set macro_area 0.0
+set scan_twin [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "DFFHQNx1_ASAP7_75t_R"} {
+    set master $scan_twin
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+
+# The core is k sites wide and as many rows tall as the aspect asks. A site
+# is 0.054 um and a row 0.27 um, so at 5:1 the rows equal the sites and the
+# strip is exact. Taps are counted as two end caps a row and one tap per 50 um
+# of row (a checkerboard at 25 um); the report below gives the real count.
+set site_width 0.054
+set row_height 0.270
+set aspect $::env(CORE_ASPECT)
+set tap_area [expr {0.108 * 0.270}]
+set spare_area [expr {$cell_area * $::env(SPARE_SHARE) / 100.0}]
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+
+set k [expr {int(ceil(sqrt(($cell_area + $spare_area + $macro_area) / $utilization / $aspect) / $site_width))}]
+for {set pass 0} {$pass < 20} {incr pass} {
+  set width [expr {$k * $site_width}]
+  set height [expr {round($aspect * $width / $row_height) * $row_height}]
+  set taps [expr {$height / $row_height * (2.0 + $width / 50.0)}]
+  set used [expr {$cell_area + $spare_area + $taps * $tap_area + $macro_area}]
+  if {$used / ($width * $height) <= $utilization} break
+  incr k
+}
+set width [format %.3f $width]
+set height [format %.3f $height]
+puts "outline: cells [format %.1f $cell_area] um2, spares [format %.1f $spare_area], macros [format %.1f $macro_area], core $width x $height um"
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $kit/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Macro column
+
+# Backlog macros go by type and bank: bank 0 (even slots) north, bank 1
+# south, types in port order from the middle outward, so that each type's
+# refill return is the same length in both halves. Their pins sit on the left
+# edge, so all are mirrored (MY) to face the logic.
+proc backlog_place {inst} {
+  set name [$inst getName]
+  if {![regexp {type\\?\[(\d+)\\?\]} $name -> type] || ![regexp {bank\\?\[(\d+)\\?\]} $name -> bank]} {
+    error "no type and bank in backlog macro name $name"
+  }
+  list $type $bank
+}
+
+set ram_height 42.0
+set ram_width 16.72
+set ram_gap 0.54
+set middle [expr {$height / 2.0}]
+set half_column [expr {4 * $ram_height + 3 * $ram_gap}]
+
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend rams $inst
+  }
+}
+if {[llength $rams] != 8} {
+  error "expected 8 backlog macros, found [llength $rams]"
+}
+foreach inst $rams {
+  lassign [backlog_place $inst] type bank
+  set step [expr {$type * ($ram_height + $ram_gap)}]
+  if {$bank == 0} {
+    set y [expr {$height - $half_column + $step}]
+  } else {
+    set y [expr {$half_column - $ram_height - $step}]
+  }
+  place_macro -macro_name [$inst getName] -location "0 $y" -orientation MY -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Counts macro
+
+# It closes the column in the upper part of the mid-height gap, flush west and
+# mirrored like the others, pins facing swap control in the central band. The
+# west ingress pins take the lower part of the gap, so their skids have a free
+# way east. Placed in front of the gap instead, it forced every skid output
+# around it, and that corridor was the most crowded spot of the die.
+set gap_low [expr {$half_column}]
+set gap_high [expr {$height - $half_column}]
+set counts_height 28.0
+set counts_y [expr {$gap_high - $ram_gap - $counts_height}]
+set pins_high [expr {$counts_y - $ram_gap}]
+if {$pins_high - $gap_low < 16.0} {
+  error "the mid-height gap has [format %.1f [expr {$pins_high - $gap_low}]] um left for the west pins, under 16 um"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    place_macro -macro_name [$inst getName] -location "0 $counts_y" -orientation MY -exact
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Rows and taps
+
+# Rows stay 1 um clear of the macros' pin edges and two rows clear above and
+# below. Taps in a checkerboard at 25 um keep every cell well within the 30 um
+# that ASAP7 allows along each well.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 0.54
+
+# The swap builds every flop anew, so it comes before the grid's supply
+# connections.
+source [file join $flow_dir scan_swap.tcl]
+
+source [file join $flow_dir pdn.tcl]
+
+source [file join $flow_dir pins.tcl]
+
+# Report
+
+set tap_count 0
+set tap_total 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    incr tap_count
+    set master [$inst getMaster]
+    set tap_total [expr {$tap_total + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set core_area [expr {$width * $height}]
+puts "floorplan: core $width x $height um, $tap_count taps ([format %.1f $tap_total] um2), utilization with spares [format %.1f [expr {100.0 * ($cell_area + $spare_area + $tap_total + $macro_area) / $core_area}]]%"
+
+flow_hook floorplan
+
+write_db $::env(FLOW_OUT)/evs.odb
+write_def $::env(FLOW_OUT)/evs.def

@@ -1,0 +1,66 @@
+# Session set-up for every layout stage: kit views, corners, design, constraints
+
+set_thread_count 8
+set kit $::env(PLATFORM_DIR)
+set flow_dir [file dirname [info script]]
+
+proc flow_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+  }
+}
+
+# Physical views
+
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $kit/lef/fakeram_256x64.lef
+read_lef $kit/lef/fakeregfile_64x64.lef
+
+# Timing views
+
+# The macros have a typical view only, which serves both corners; the SDC
+# derates it by 10%.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_64x64.lib
+}
+
+# Design
+
+if {[file extension $::env(FLOW_IN)] eq ".v"} {
+  read_verilog $::env(FLOW_IN)
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $::env(FLOW_IN)
+}
+
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+read_sdc $::env(SDC_FUNC)
+
+# Wire parasitics
+
+# The kit gives no resistance for M8 and M9; these are the extraction rules'
+# values, which the supply analysis needs.
+source $kit/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Cells the steps may add
+
+set_dont_use {
+  DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at the slow corner with the
+functional SDC (derates, uncertainty, scan flops and clock gates in place).
+Before the clock tree the clocks are ideal, so hold shows only the macros' own
+50 ps hold requirement, which hold repair after the tree takes care of. WNS and
+TNS are in ps, overflow is the global router's on the placed design, and area
+is the placed standard-cell area with spares, without taps and macros.
+
+=====  ============  =====  ===  =====  ========  =====  =========  ==================================
+run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
+=====  ============  =====  ===  =====  ========  =====  =========  ==================================
+1      placement     +17.9  0    -50.2  0         \-     8,847      `place-backlog-strips.rst`_
+2      placement     +81.9  0    -50.6  13,912    \-     8,938      `place-backlog-strips.rst`_
+3      placement     +62.5  0    -50.4  0         \-     8,778      `place-backlog-strips.rst`_
+4      placement     +70.9  0    -50.4  0         \-     8,753      `place-west-gap.rst`_
+5      placement     +72.0  0    -50.4  0         \-     8,718      `place-west-gap.rst`_
+6      placement     +54.3  0    -50.5  0         \-     8,700      `place-west-gap.rst`_
+7      placement     +49.8  0    -50.3  0         \-     8,864      `place-west-gap.rst`_
+8      placement     +77.5  0    -50.6  0         \-     8,923      `place-supply.rst`_
+=====  ============  =====  ===  =====  ========  =====  =========  ==================================
+
+Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
+it, runs 4 to 6 a netlist of 49,309 cells and 12,170 flops, and run 7 the
+committed RTL's netlist of 50,759 cells and 12,300 flops with the flow of run
+6, as does run 8 with the supply fixes. No run has gone past placement yet, so
+no DRC count exists.
+
+.. _place-backlog-strips.rst: place-backlog-strips.rst
+.. _place-west-gap.rst: place-west-gap.rst
+.. _place-supply.rst: place-supply.rst
