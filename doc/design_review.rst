@@ -6,7 +6,9 @@ only the requirements and the plan. Each row below is a fault shown by working a
 concrete case through the plan, with its severity, the fix now in *eysturoy-evs
 specification* (or the reason for none) and the run that covers it. DR-1 to DR-10 come
 from that review. DR-11 to DR-19 were found while the specification was written, by
-recomputing the plan's budgets.
+recomputing the plan's budgets. DR-20 to DR-24 were found later, in the RTL, its
+simulation, the first placements and the B-step's flag, and DR-14 now carries the
+measured rates.
 
 Severity is high when an event can be lost, duplicated or held without end, medium when
 a stated figure, target or rule is missed, and low when the fault costs area or effort
@@ -65,8 +67,11 @@ but no target is missed.
        a single read port, so no more than 2.0 events per cycle get in.
      - medium
      - The sustained figure is given for slots busy with their resident flows, and the
-       miss-path rate of one event per cycle is given as a figure of its own.
-     - ``test=workload``, ``test=miss``
+       miss-path rate of one event per cycle is given as a figure of its own. As built,
+       each port has one event in the miss path at a time, and the measured rate is
+       0.64 per cycle (*eysturoy-evs specification*, section "Choices made in the
+       RTL").
+     - ``test=workload``, ``test=miss`` (``FIGURE miss_rate``)
    * - 6
      - The bank was flow[4]. At 40 slots a slot holds flows s, s + 40 and so on, and the
        resident flows can all fall into bank 0. Each type then issues 0.5 per cycle at
@@ -119,7 +124,10 @@ but no target is missed.
      - A 1 um halo, and clusters beside the column every 16 um with their cells in the
        first sites east of the halo, the end ones within 8 um of the north and south
        edges (worst point 19.4 um). Two more columns at x = 40 and 62 um every 26 um
-       (worst point 17.7 um). 54 clusters, 0.6% of cell area.
+       (worst point 17.7 um). 54 clusters, 0.6% of cell area. As built on the larger
+       core, the column beside the macros has a cluster every 12 um and the other two
+       every 28 um, 63 clusters in all, and run 8 measures 19.0 um to a spare gate and
+       19.6 um to a spare flop.
      - spare-distance script, measured to the nearest cell of each kind
    * - 12
      - The macro column is 336 um tall, and the 129 west pins need 12.4 um at two M4
@@ -130,7 +138,8 @@ but no target is missed.
      - medium
      - At RTL freeze the height is the larger of sqrt(5 A / 0.47) and 352.4 um, and the
        width is a fifth of it. Utilization then falls below 47%, and the run record
-       states it. The counts macro stays off the west edge.
+       states it. The counts macro stays off the west edge. DR-20 later moved the counts
+       macro into the gap, above the pins, which raises the minimum height to 384.3 um.
      - floorplan check script
    * - 13
      - Trial synthesis picks 24 slots, which the requirements allow. The ceiling is
@@ -147,12 +156,13 @@ but no target is missed.
        type, up to 4 x 8 = 32 cycles. A cycle model of the plan's rules (32 slots,
        latency 8, four-entry skids, refill in 5 cycles) gives about 2.5 issues per cycle,
        against 4.0 when each port cycles through the slots in order. The plan left the
-       workload open.
+       workload open. The RTL gives 3.56 on the testbench's rotating workload (commit
+       bcb123f) and 2.55 with random flows in a separate simulation.
      - medium
      - The specification defines the sustained workload (latency 8, rotating flow order,
        port t starting at t x ``SLOTS`` / 4) and states no rate for random flows.
-     - ``test=workload`` (``FIGURE sustained_rate``), ``test=random`` prints its rate
-       without a bar
+     - ``test=workload`` (``FIGURE sustained_rate``, 3.56). ``test=random`` prints no
+       rate, so the random figure rests on the separate simulation
    * - 15
      - Network events only, every flow non-resident and even. Each event reads and
        writes the network macro of bank 0, a single-port macro, so at most one event per
@@ -161,7 +171,8 @@ but no target is missed.
      - The specification gives one per cycle when successive miss events use different
        backlog macros, and 0.5 on one macro. The interface's figure is a ceiling and
        holds.
-     - ``test=miss``, spread over all macros and on one macro
+     - ``test=miss``, spread over all macros. The run on one macro is not in the
+       testbench yet
    * - 16
      - In slot 0, flow 0 receives an application event every 8 cycles. Flows 32, 64, 96
        and 128 left the slot before flow 160 and keep receiving events, and flow 160 is
@@ -170,9 +181,12 @@ but no target is missed.
        turn. The port waits about 5 x 80 = 400 cycles, past the 256-cycle bound of
        *Interface of eysturoy-evs*, section "Rates and latencies".
      - medium
-     - A drain brings in the flow that caused it, ahead of the list order, as the
-       interface's section "Drain" already describes.
-     - ``test=drain`` with busy flows ahead of the full one, message model
+     - None in the design. The departure order is the swap policy of the
+       requirements and of the reference scheduler, and a flow that jumps the list
+       can starve the earlier ones. The interface states the bound per waiting flow
+       ahead of the full one instead of as one figure.
+     - ``test=drain`` (one waiting flow). The case with busy flows ahead is not in the
+       testbench.
    * - 17
      - The plan sized no strap. A 3 mW backlog macro draws 4.29 mA at 0.7 V. Reached by
        one 0.12 um M5 strap per net (a uniform 10.8 um pitch leaves one over some
@@ -204,6 +218,67 @@ but no target is missed.
      - The ``ctl_clk`` flops sit at the tail of their chains, so the only move between
        trees is from ``clk`` to ``ctl_clk``, which gets a lockup latch.
      - scan shift simulation, placed timing report in ``shift``
+   * - 20
+     - Run 4 placed the counts macro 8 um east of the macro column, in front of the
+       mid-height gap, as the plan had it. The west ingress pins and the skids of the
+       network, application and timer ports sit in the gap, and every skid output had
+       to turn north or south around the macro, which blocks M1 to M4, within the 7 um
+       between it and the column. That corridor was the most crowded spot of the die,
+       117% of what detailed routing can fill at (18.2, 188.1) um, with 2.4% of the die
+       over capacity.
+     - medium
+     - The counts macro moves into the upper part of the gap, flush west and mirrored
+       like the backlog macros, with its pins facing swap control. The west pins take
+       the lower 24.8 um of the gap, and the floorplan stops if fewer than 16 um are
+       left. A placement density of 0.50 spreads the central logic. Run 7 has 0.1% of
+       the die over capacity, 105% at the tightest spot.
+     - placed congestion report, run record *Counts macro and the west ingress gap*
+   * - 21
+     - Run 2 put each head bank's registers in a 30 um placement region beside a 50 um
+       central band, and each backlog controller's registers in a 10 um region along its
+       macro. The placer keeps every cell that is not a member out of a region, so the
+       banks' registers sat alone while their write and read multiplexers piled up at
+       the region edges. Global routing overflowed by 13,912 tracks, with 19.7% of the
+       die over what detailed routing can fill and 183% beside the even head bank.
+     - medium
+     - No region for the head banks. Only each backlog macro's address, data and capture
+       registers are held beside it, in a strip 2.7 um wide sized for them alone, and
+       spare clusters that land in a strip join its region. Run 3 has no overflow, 0.4%
+       of the die over capacity, and those registers within 24 um of their macro.
+     - global routing of the placed design, run record *Backlog registers beside their
+       macros*
+   * - 22
+     - The scan swap builds every flop anew and ran after the power grid's global
+       connections. On run 7's placement 13,125 instances (the scan flops, spares, the
+       lockup latch and the repair buffers) had no supply pin on VDD or VSS, drew no
+       current in the drop estimate, and would have failed sign-off's grid check.
+     - medium
+     - The scan swap runs before the power grid, and placement connects the supply
+       pins again after legalization. Run 8 has no instance without supply.
+     - static drop estimate of the placed design, which names unsupplied instances,
+       and sign-off's grid check, run record *Supply pins and the drop at the counts
+       macro*
+   * - 23
+     - Slot 0's network head and slot 2's application head are both popped from count
+       2 at one edge, and their refills return in the same cycle from two macros. The
+       counters took one refill pulse per cycle, so ``REFILLS`` counted cycles with at
+       least one refill and rose by 1 instead of 2. Up to eight macros can return a
+       refill together, so the counter falls behind under load.
+     - medium
+     - One refill pulse per backlog macro, eight in all, added into the counter in the
+       same cycle.
+     - ``test=regs`` checks a single refill. No bench run yet checks ``REFILLS`` when
+       several macros return refills in one cycle
+   * - 24
+     - The B-step flag is clear, and a stall sets it at the ``ctl_clk`` edge at which
+       the register block captures a ``STATUS`` read. The read returns 0, and the clear
+       pulse at the next ``clk`` edge, as DR-10 placed it, clears the flag, so the stall
+       is never reported.
+     - medium
+     - The clear pulse is given only when the read returned the flag set. *Interface of
+       eysturoy-evs*, section "Registers", states the rule.
+     - the B-step bench run of DR-10, with a read that returns 0 and a stall at its
+       capture edge
 
 The review also recomputed these figures and found that they hold.
 
@@ -223,3 +298,7 @@ The review also recomputed these figures and found that they hold.
   cycle. The farthest refill return is about 179 um rather than 170 um, also one cycle.
 * With the grid of DR-17 the static drop is about 5 mV at a macro and 4.2 mV over the
   cells, against 14 mV per rail.
+
+The netlist came out larger than these figures. Its cells take 18% more area than
+estimated, so the core is 78.624 x 393.120 um at 46.9% (*eysturoy-evs specification*,
+section "Outline").

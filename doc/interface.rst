@@ -95,19 +95,28 @@ The following hold at every cycle:
 Rates and latencies
 ~~~~~~~~~~~~~~~~~~~
 
-=========================================  ==========================================
-figure                                     value
-=========================================  ==========================================
-peak issue rate                            4 events per cycle
-sustained rate, every slot busy with its   at least 0.75 x min(SLOTS/8, 4) per cycle
-resident flow, latency 8                   (3.0 at 32 slots)
-ingress to issue, idle resident flow,      at most 6 cycles from the transfer edge to
-idle block                                 the edge at which ``<t>_out_valid`` is seen
-                                           (5 by design)
-events of non-resident flows               at most one per cycle over all four ports
-full-flow stall behind a resident flow     ends within 256 cycles, latency 8, with no
-that never goes idle (drain)               traffic on other slots
-=========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - peak issue rate
+     - 4 events per cycle
+   * - sustained rate, every slot busy with its resident flow, each port offering an
+       event in every cycle to the resident flows in rotating order (port t to flows
+       t x SLOTS/4, t x SLOTS/4 + 1 and so on, modulo SLOTS), latency 8 on every type
+     - at least 0.75 x min(SLOTS/8, 4) per cycle (3.0 at 32 slots)
+   * - ingress to issue, idle resident flow, idle block
+     - at most 6 cycles from the transfer edge to the edge at which ``<t>_out_valid``
+       is seen (5 by design)
+   * - events of non-resident flows (miss path)
+     - at most one per cycle over all four ports, with one event of each port in the
+       miss path at a time
+   * - full-flow stall behind a resident flow that never goes idle (drain)
+     - ends within 256 cycles, latency 8, when the full flow is the only waiting flow
+       of its slot and other slots are quiet. Each waiting flow that left the slot
+       earlier takes its turn first, at up to 256 cycles each
 
 A flow is resident when it holds its slot. After reset every slot is empty. The
 first event of a flow that is not resident goes through the miss path and the flow is
@@ -122,11 +131,13 @@ Drain
 
 A resident flow that keeps receiving events never becomes idle. A slot is therefore
 drained when a waiting flow of that slot stalls a port because it is full, or when
-the oldest waiting flow of the slot has waited longer than ``WAIT_LIMIT`` cycles
-(a limit of 0 turns the age rule off). While a slot drains, events for its resident
-flow are not taken from the skids, so they stall their ports, the resident flow
-issues what it holds and then leaves the slot, and the waiting flow comes in. The
-events that were held back for the old flow then take the miss path.
+the slot's wait age exceeds ``WAIT_LIMIT`` cycles (a limit of 0 turns the age rule
+off). A slot's wait age counts the cycles for which the slot has had waiting flows
+since it last had none or last took a flow in. While a slot drains, events for its
+resident flow are not taken from the skids, so they stall their ports, the resident
+flow issues what it holds and then leaves the slot, and the waiting flow that left
+the slot earliest comes in. The events that were held back for the old flow then
+take the miss path.
 
 Port enables
 ~~~~~~~~~~~~
@@ -159,17 +170,26 @@ offset    name            access  reset        fields
                                                cycles, 0 turns the age rule off
 0x010     ``STATUS``      RO      see text     [5:0] resident slots, [6] sweep running,
                                                [25:16] waiting flows (pending, not
-                                               resident), [31] reserved, reads 0
-0x014     ``MAX_WAIT``    RO      0           [15:0] age in cycles of the oldest
-                                               waiting flow, saturating at 0xFFFF
-0x020+4t  ``ACCEPTED``    RO      0           events taken at port t
-0x030+4t  ``ISSUED``      RO      0           events issued at port t
-0x040+4t  ``STALL``       RO      0           cycles of full-flow stall at port t
-0x050     ``SWAPS``       RO      0           flows brought into a slot (fills and
+                                               resident), [31] reserved, see text
+0x014     ``MAX_WAIT``    RO      0            [15:0] largest wait age of any slot
+                                               (see Drain), saturating at 0xFFFF,
+                                               up to 3 cycles old
+0x020+4t  ``ACCEPTED``    RO      0            events taken at port t
+0x030+4t  ``ISSUED``      RO      0            events issued at port t
+0x040+4t  ``STALL``       RO      0            cycles of full-flow stall at port t
+0x050     ``SWAPS``       RO      0            flows brought into a slot (fills and
                                                swaps)
-0x054     ``REFILLS``     RO      0           heads refilled from the backlog
-0x058     ``MISSES``      RO      0           events taken by the miss path
+0x054     ``REFILLS``     RO      0            heads refilled from the backlog
+0x058     ``MISSES``      RO      0            events taken by the miss path
 ========  ==============  ======  ===========  ==========================================
+
+Bits outside the fields listed read 0 and ignore writes. ``STATUS[31]`` is reserved in
+the A-step and reads 0. In the B-step it is a sticky full-flow stall flag. It is set
+when any enqueue stalls on a full flow and cleared by a read of ``STATUS`` that returns
+it set. The clear takes effect at the first ``clk`` edge after the edge at which
+``rvalid`` rises with that read's data, and a set in the same cycle as the clear wins. A
+stall that sets the flag at the clear edge or later therefore leaves it set for a later
+read.
 
 The counters are 32 bits, count ``clk`` events, wrap, and are cleared by the ``clk``
 domain reset or by ``CTRL[8]``. A counter read returns a value that was current no
@@ -225,7 +245,9 @@ Swap and enqueue
 Refill and write on one backlog row
   A refill read and an enqueue write to the same row are ordered so that the refill
   returns the event written before it. An enqueue to a slot and type with a refill
-  outstanding waits. In the A-step an enqueue write wins the memory over a refill
+  pending waits until the refill read of that slot and type has been granted its
+  macro, not until the refill returns. The outcome at the pins is the same as if it
+  waited for the return. In the A-step an enqueue write wins the memory over a refill
   read on different rows.
 
 Miss path and swap

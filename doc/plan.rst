@@ -34,14 +34,14 @@ Units
    * - module
      - function
    * - ``evs_ingress`` (4)
-     - The skid of four entries and the port enable. Splits the flow into slot
-       (flow mod ``SLOTS``) and tag (flow div ``SLOTS``), looks the slot up and asks for
-       backlog writes, each of which needs a grant.
+     - The skid of four entries and the port enable. Splits the flow into slot (flow mod
+       ``SLOTS``) and tag (flow div ``SLOTS``) at the pins, presents the oldest entry
+       for lookup and asks for backlog writes, each of which needs a grant.
    * - ``evs_slot_ctrl``
-     - The state of each slot: valid bit and tag, per type the count, head valid and
-       refill pending, the in-flight countdown, the offer pointer, the swap and drain
-       state and the age of the oldest waiting flow. Forms the offers and is the one
-       place where a slot's state is updated.
+     - The state of each slot: valid bit and tag, per type the count, refill pending and
+       refill read granted, the in-flight countdown, the offer pointer, the swap and
+       drain state. Forms the offers and is the one place where a slot's state is
+       updated.
    * - ``evs_rr_arbiter`` (4)
      - ``SLOTS``-way round robin, one per type.
    * - ``evs_head_bank`` (2)
@@ -53,8 +53,8 @@ Units
      - Arbitrates the accesses of one 256x64 macro, holds its address and data
        registers and captures its read data.
    * - ``evs_swap``
-     - Waiting lists and pending bits per slot, swap and fill sequencing, the miss path,
-       access to the counts macro.
+     - Waiting lists, pending bits and wait age per slot, swap and fill sequencing, the
+       miss path, access to the counts macro, the reset sweep.
    * - ``evs_regs``
      - AXI4-Lite slave on ``ctl_clk`` with the configuration and status registers.
    * - ``evs_counters``
@@ -75,10 +75,10 @@ the miss path into the backlog and the counts macro.
 In every cycle each slot that is valid, not counting down, not swapping and holding at
 least one head offers one type. Starting at its offer pointer, it picks the first type
 that holds a head. For each type an arbiter picks one of the offering slots in
-round-robin order, searching from the slot it granted last. Since a slot offers a
-single type, a flow cannot win two grants in the same cycle. The grant pops the head,
-lowers the count, loads the slot's countdown with the type's latency (``LATENCY``,
-where 0 and 1 both load 1) and advances the offer pointer to the type after the issued
+round-robin order, searching from the slot it granted last. Since a slot offers a single
+type, a flow cannot win two grants in the same cycle. The grant pops the head, lowers
+the count, starts the slot's mask of ``L`` cycles, the type's latency in ``LATENCY`` (0
+and 1 both give no mask), and advances the offer pointer to the type after the issued
 one. The slot can then be granted again ``L`` cycles later. The popped field goes
 through the head bank's 16:1 stage and the final 2:1 stage to the issue port.
 
@@ -137,106 +137,179 @@ idle block takes this path, from the transfer at edge 0 to the issue port.
    * - edge
      - stage
    * - 0
-     - Transfer at the port. The event is written into a skid entry.
+     - Transfer at the port. The event is written into a skid entry, with the slot and
+       tag decoded from its flow at the pins. Flow, slot (also one-hot) and tag are
+       loaded into the registers of the skid's oldest entry as well.
    * - 1
-     - Lookup. The skid head's slot state (valid, tag, count, holds) is read and
-       registered with the event.
+     - Lookup and commit. Between edges 0 and 1 slot control compares the oldest entry
+       with the state of its slot. The count is 0, so at edge 1 the field is written
+       into the head register and the count becomes 1.
    * - 2
-     - Commit. The count is 0, so the field is written into the head register and the
-       count becomes 1.
-   * - 3
      - The slot offers the type, the arbiter grants it, and the grant is registered.
-       The pop commits at this edge.
+       The pop, the countdown load and the move of the offer pointer commit at this
+       edge.
+   * - 3
+     - Head bank. The bank's 16:1 select and the flow id (tag times ``SLOTS`` plus slot)
+       are registered.
    * - 4
-     - Head bank. The 16:1 select of the bank is registered where the bank meets the
-       central band.
+     - Final 2:1 select into the output registers.
    * - 5
-     - Final 2:1 select and flow id (tag times ``SLOTS`` plus slot) into the output
-       register. ``<t>_out_valid`` is seen at this edge.
+     - ``<t>_out_valid`` is seen high.
 
-This gives 5 cycles against the limit of 6. The grant loop is one cycle. The slot state
-registered at one edge feeds the offers, the four arbiters and the commit logic, and the
-new state (count, head valid, countdown, offer pointer) is registered at the next edge.
+This gives 5 cycles against the limit of 6, and simulation measures 5 on all four
+types. The grant loop is one cycle. The slot state registered at one edge feeds the
+offers, the four arbiters and the commit logic, and the new state (counts, refill bits,
+countdown, offer pointer) is registered at the next edge. The countdown is loaded with
+L - 1 (0 when L is 0 or 1), and the slot offers again once it reads 0, so a slot
+granted at edge n can be granted again at edge n + L. The countdown takes L from the
+``clk`` copy of ``LATENCY`` at the grant, so a mask that is running keeps its length.
 
-A refill after a pop at edge g follows the steps below. The steps up to the address
-register depend on the request path that the RTL chooses.
+A refill after a pop at edge g takes these steps without contention.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 12 88
 
    * - edge
      - stage
    * - g
      - The pop commits with a second event in position 1, and refill pending is set.
-   * - a (to be filled from the RTL)
-     - The request reaches the bank's arbiter, is granted, and loads the address
-       register beside the macro. Without contention a is at most g+3.
-   * - a+1
-     - The macro samples the address. The data is out 240 ps later (derated).
-   * - a+2
+   * - g+1
+     - The refill request register of the bank and type is loaded, round robin among
+       the bank's slots whose refill waits for its read.
+   * - g+2
+     - The macro has granted the read, and the address register beside it is loaded.
+       Slot control marks the read as granted, which lets enqueues to the slot and type
+       commit again.
+   * - g+3
+     - The macro reads position 1. The data is out 240 ps later (derated).
+   * - g+4
      - The read data is captured in the register beside the macro.
-   * - a+3
-     - The field is written into the head register and refill pending clears. This
-       must be no later than g+6.
+   * - g+5
+     - The field is written into the head register and refill pending clears. The head
+       can be offered in the next cycle.
    * - g+L
      - The slot can be granted again (g+8 at the reset value of ``LATENCY``).
 
-The other pipelines have stage orders fixed by this specification and cycle numbers
-that come from the RTL.
+This is 5 cycles against the limit of 6. Each write that wins the macro over the
+refill read delays the steps from g+2 on by one cycle.
+
+An enqueue to a flow that already holds one event of its type commits at edge 1 after
+its transfer, in the cycle in which the macro grants its write. The address and data
+registers beside the macro load at that edge, and the macro writes at edge 2.
+
+The miss path takes the oldest event of a port as follows. Edge 0 is the edge at which
+the event became the oldest entry of its skid, which is its transfer at an idle port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 12 88
 
-   * - pipeline
-     - stages in order
-     - cycles
-   * - position-1 write (count 1)
-     - commit with the write grant, write data registered beside the macro, macro write
-     - to be filled from the RTL
-   * - miss path
-     - choice among the four ports, counts and row read, capture, merge into position 0
-       or 1, counts and row write
-     - to be filled from the RTL
-   * - swap or fill
-     - start, wait for the miss path to clear the slot, idle test, counts read, four row
-       reads, head and count load, counts lane cleared, list update
-     - to be filled from the RTL
-   * - register write to scheduler
-     - ``ctl_clk`` register, ``clk`` copy beside slot control
-     - at most 4 ``clk`` cycles after the write response
-   * - ``rst_n`` release to ready
-     - two-flop synchronizer, 64-cycle sweep of the counts macro, ready high
-     - 2 or 3 plus 64, the exact edge to be filled from the RTL
+   * - edge
+     - stage
+   * - 0
+     - The oldest entry is registered. Between edges 0 and 1 the lookup finds the flow
+       not resident, and the miss path takes one port per cycle, round robin among the
+       ports whose event may enter. An event may enter when no miss-path stage holds its
+       flow, its slot is not swapping, no refill request waits at its backlog macro, and
+       no swap or sweep holds the counts macro.
+   * - 1
+     - The read registers of the counts macro and of the flow's backlog macro are
+       loaded. The port's oldest entry is marked as being in the miss path.
+   * - 2
+     - Both macros read.
+   * - 3
+     - The counts row and position 0 of the backlog row are captured.
+   * - 4
+     - Merge. With a count of 2 the port's oldest entry is marked full and nothing is
+       written. With 0 or 1 the write registers of both macros are loaded (the count
+       through the bit mask, the event into position 1, and also into position 0 when
+       the count was 0), the flow's pending bit is set, and the skid entry is released.
+   * - 5
+     - Both macros write.
+
+The port's next event becomes the oldest entry at edge 4 and enters at edge 5 at the
+earliest, so a port starts at most one miss every 4 cycles. The rate this gives is
+discussed under *Choices made in the RTL*.
+
+A swap or fill takes these steps, counted from the edge c at which its slot is
+registered as the candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - stage
+   * - c
+     - Candidate. Round robin over the slots that are empty or hold an idle flow and
+       have a pending flow.
+   * - c+1
+     - Start. Lookups of the candidate's slot are held in the cycle before this edge, so
+       no enqueue commits to it here, and the slot is marked swapping.
+   * - c+2 or later
+     - No miss-path stage holds a flow of the slot. The slot's list and pending bits are
+       registered.
+   * - c+3
+     - Search. The first pending flow in departure order is registered. The swap is
+       dropped when there is none or the resident flow is no longer idle.
+   * - c+4 or later
+     - In a cycle in which the merge stage writes nothing, the counts read is issued
+       and the arriving flow's byte lane is cleared at the same edge, since the read
+       returns the old row. The four row reads, one per type in the slot's bank, are
+       requested from c+3 at the lowest priority, and without contention their address
+       registers load at c+4 as well. New miss-path entries wait while the counts step
+       waits.
+   * - c+5 to c+7
+     - The macros read and their data is captured. At c+7 position 0 of each row is
+       written into its head register and the arriving flow's counts are registered.
+   * - c+8
+     - Commit. The slot's valid bit, tag and counts are loaded. The arriving flow leaves
+       its list and the departing flow goes to the end. The pending bit and the slot's
+       wait age clear, and ``SWAPS`` counts one.
+
+Without contention a swap takes 8 cycles from the candidate to the commit. New lookups
+and miss-path entries for the slot wait from the start until the commit.
+
+A register write reaches the scheduler through the ``ctl_clk`` register and its ``clk``
+copy beside slot control, at most 4 ``clk`` cycles after the write response. After
+``rst_n`` rises, the ingress ready signals rise at the 67th ``clk`` edge (the 68th when
+the synchronizer takes three cycles). That is two edges in the synchronizer, 64 edges of
+sweep writes to the counts macro and one edge for the ready register.
 
 Slot control commit rules
 -------------------------
 
 Slot control is the only place where a slot's state changes. Pops, enqueues, refill
-returns and swap loads of one slot are resolved together at one edge, each on the state
-after the others, so none of them works from an outdated copy of the state. The rules,
-per slot and type, are:
+grants and returns and swap steps of one slot are resolved together at one edge, each
+on the state after the others, so none of them works from an outdated copy of the
+state. The rules, per slot and type, are:
 
-1. A grant pops a valid head. The count falls by one. Refill pending is set when the
-   count was 2, and also when a position-1 enqueue commits in the same cycle.
-2. An enqueue commits only when the slot is valid and holds the event's flow, is not
-   swapping or draining, has no refill pending for the type, and its head of that type
-   was not popped in the two previous cycles (the head bank still reads the popped
-   register). The enqueue uses the count before any pop in the same cycle. With count 0
-   it writes the head register. With count 1 it writes position 1, and it commits only
-   in the cycle in which its backlog write is granted. A count of 2 means the flow is
-   full, and the event waits in its skid.
-3. A refill return writes the head and clears refill pending. It does not change the
-   count.
-4. A swap load writes the tag, the four heads and the four counts. It happens only
-   when no enqueue commits to the slot in the same cycle.
-5. A refill request for a row is raised only after every write to that row accepted
-   before it has been granted, so a refill read cannot overtake a write to the same
-   row. This holds under the B-step's arbitration as well, because the write is
-   granted in the cycle in which its enqueue commits.
+1. The count becomes count - pop + enqueue, with the pop from the grant and the enqueue
+   from the lookup of the same cycle.
+2. A pop sets refill pending when the count was 2, and also when a position-1 enqueue
+   commits in the same cycle. A refill return clears it. A second bit records that the
+   macro has granted the refill read. The grant sets it and the return clears it.
+3. The head is valid when the count is not 0 and no refill is pending. This is decoded,
+   not stored.
+4. An enqueue commits only when the slot is valid and holds the event's flow, is not
+   swapping, draining or held for a swap start, and no refill of that type waits for its
+   read. The enqueue uses the count before any pop in the same cycle. With count 0 it
+   writes the head register. With count 1 it writes position 1, and it commits only in
+   the cycle in which its backlog write is granted. A count of 2 means the flow is full,
+   and the event waits in its skid.
+5. A swap commit overrides every other update. It loads the valid bit, the tag and the
+   counts, and clears the refill bits and the swapping and draining marks. The start
+   sets swapping, and a dropped swap clears it. A drain request sets draining while the
+   slot is valid and not swapping.
+6. A refill read never passes a write to its row. A position-1 write is granted in the
+   cycle in which its enqueue commits, the refill request is registered one edge after
+   the pop at the earliest, and later enqueues wait until the read has been granted. A
+   write granted before the read reaches the macro before it, and any later one after
+   it. This holds under the B-step's arbitration as well.
+7. The slot is idle when it is valid, its countdown is 0 and its four counts are 0.
 
-Rule 1 covers the case where a flow with one event gets a new event in the cycle its
+Rule 2 covers the case where a flow with one event gets a new event in the cycle its
 head is granted. The new event goes to position 1 and is read back as the next head, as
 if the grant had come first.
 
@@ -260,12 +333,12 @@ A swap runs as follows.
    lookups for the slot and new miss-path events of its flows are held.
 2. It waits for the miss path to hold no event of any flow of the slot, and then tests
    idle again. If the flow is no longer idle, the swap is dropped.
-3. It reads the arriving flow's counts, then the four backlog rows of its bank.
-   Position 0 of each row goes into the head register and position 1 stays where it is,
-   which is where a resident flow keeps its second event.
-4. It writes zero into the arriving flow's counts lane, takes the arriving tag out of
-   the list, appends the departing tag with its pending bit clear, and clears the
-   swapping state.
+3. It reads the arriving flow's counts and clears its counts lane at the same edge, and
+   reads the four backlog rows of its bank. Position 0 of each row goes into the head
+   register and position 1 stays where it is, which is where a resident flow keeps its
+   second event.
+4. At the commit it loads the slot, takes the arriving tag out of the list, appends the
+   departing tag with its pending bit clear, and clears the swapping state.
 
 Nothing is written back for the departing flow, since it holds no event and its counts
 lane was cleared when it came in. A fill of an empty slot is the same swap without a
@@ -273,13 +346,16 @@ departing flow.
 
 A resident flow with a steady stream of events does not go idle by itself. A slot is
 therefore drained when a waiting flow of the slot is full and holds up a port, or when
-the slot's oldest pending flow has waited more than ``WAIT_LIMIT`` cycles (0 turns this
-rule off). During a drain no event of the resident flow is committed, and such events
-wait in their skids. The resident flow empties its heads and backlog (eight events at
-most, about 8 x 8 = 64 cycles plus a refill at latency 8), goes idle and leaves. A drain
-takes in the flow that caused it, ahead of the list order, so that one drain frees the
-stalled port. The events held back for the old flow then take the miss path. Port
-enables act on the ingress only, so a disabled type cannot keep a slot from draining.
+the slot's wait age exceeds ``WAIT_LIMIT`` cycles (0 turns this rule off). During a
+drain no event of the resident flow is committed, and such events wait in their skids.
+The resident flow empties its heads and backlog (eight events at most, about 8 x 8 = 64
+cycles plus a refill at latency 8), goes idle and leaves. The swap after a drain takes the
+first pending flow in departure order, as after any other idle, so a full flow with
+busy flows ahead of it in the list waits for one drain per flow ahead (DR-16). The
+testbench has no run with busy flows ahead of the full one. The events held back for the old flow then take the miss path. Port enables act on
+the ingress only, so a disabled type cannot keep a slot from draining. Simulation
+measured 29 cycles from a full-flow stall behind an always-busy resident flow to its
+end, at latency 8.
 
 Macro arbitration
 -----------------
@@ -300,9 +376,70 @@ refill read wins over an enqueue write as long as no more than two events wait i
 type's skid. A write that loses waits in its skid, the skid fills, and at three events
 the writes take priority again.
 
-The read and write ports of the counts macro are arbitrated separately. The miss-path
-read goes before the swap read, and the miss-path write before the swap's lane clear.
-The reset sweep uses the write port alone.
+A miss-path event enters only in a cycle in which no refill request waits at its
+macro, and no other access of that macro can compete in that cycle, so its read is
+granted when it enters. Swap reads keep the lowest priority and do not age. A long run
+of writes and refills on one macro can therefore hold a swap, and a drain with it, for
+as long as the run lasts.
+
+The read and write ports of the counts macro are arbitrated separately. The swap's
+counts read and lane clear take both ports in one cycle, which must be a cycle in which
+the merge stage writes nothing, and new miss-path entries wait meanwhile. The reset
+sweep uses the write port alone.
+
+Choices made in the RTL
+-----------------------
+
+The RTL settles these points where the plan was silent or said otherwise.
+
+1. An enqueue to a slot and type with a refill pending waits only until the refill read
+   has been granted its macro, not until the refill returns. The read reaches the macro
+   first, so the order of the row's events holds. In a simulation of the rotating
+   workload with one resident flow per slot, this raised the sustained rate from 3.28
+   to 4.0 issues per cycle.
+2. An enqueue is not held for two cycles after a pop. The head register can be
+   rewritten at the earliest at the edge at which the head bank's first mux stage
+   captures the popped value, so the issue still reads the old head.
+3. Lookups of the registered swap candidate's slot are held for one cycle, the cycle
+   before the start edge. This is how a swap starts in a cycle with no enqueue commit
+   to its slot (*eysturoy-evs design review*, DR-2).
+4. When the miss path finds a non-resident flow full, the port's oldest entry is marked
+   full. It then waits without retrying the miss path until its flow is resident. If
+   the flow leaves its slot again before the event is taken, the mark is dropped and
+   the event retries the miss path.
+5. Wait age is kept per slot, not per flow. It counts while the slot has a pending flow,
+   restarts at 0 at each swap-in and whenever no flow of the slot is pending, and drains
+   the slot once it exceeds a ``WAIT_LIMIT`` that is not 0. ``MAX_WAIT`` is the largest
+   slot age, taken through a comparison tree with three registered stages, so it shows
+   the ages of 3 cycles before. It saturates at 0xFFFF.
+6. Slot and tag are decoded from the flow at the pins, on the way into the skid (a bit
+   slice at 32 slots, comparisons with multiples of ``SLOTS`` at 24 and 40). Flow,
+   slot and tag of the oldest entry have their own registers, loaded ahead from the
+   next entry or from the pins, so the lookup starts from flops and commits one edge
+   after the transfer. The skid still holds exactly four events.
+7. Each port has one event in the miss path at a time, and its skid entry is released
+   only at the merge, 4 cycles after the event entered. A port therefore starts at most
+   one miss every 4 cycles, and the four ports together reach one per cycle only while
+   their entries stay interleaved. A cycle in which a port's event may not enter
+   (another port is chosen, a refill request waits at its macro, a swap holds its slot
+   or the counts macro) is lost, because the other ports are already in flight and
+   cannot use it. With
+   every port offering an event in every cycle, port t sending to flows
+   (37 k + 128 t) mod 512, the testbench measures 0.64 events accepted per cycle, of
+   which 0.62 go through the miss path (993 in 1,608 cycles). The plan's figure was one
+   per cycle. The specification states 0.64 as the measured miss-path rate and one per
+   cycle as its ceiling.
+8. Swap reads keep the plan's lowest macro priority, without aging (see *Macro
+   arbitration*).
+
+A few smaller choices complete the picture. ``STALL`` counts the cycles in which the
+port's oldest event is known to belong to a full flow, either resident with count 2 or
+marked full by the miss path, so the miss-path cycles before the count is known are not
+counted. A swap reads all four rows of the arriving flow, whatever its counts, and a
+slot keeps its offer pointer across a swap. The waiting-flow count in ``STATUS`` follows
+a pending bit by 2 cycles. The resident-slot count counts fills, because a filled slot
+stays filled until reset. ``REFILLS`` adds one for every backlog macro that returns a
+refill in a cycle, up to eight at once (*eysturoy-evs design review*, DR-23).
 
 Resets
 ------
@@ -315,8 +452,9 @@ kit's scan flop has no asynchronous reset.
 ``rst_n`` alone clears the scheduler: skids, slot state, waiting lists, counters and
 every pipeline. The issue ports go low. After release, the scheduler writes zero into
 all 64 rows of the counts macro, one row per cycle, and only then raises the ingress
-ready signals. ``STATUS[6]`` is 1 during the sweep. The configuration registers keep
-their values, and the ``clk`` copies reload from them.
+ready signals, at the 67th ``clk`` edge after the pin rises (see *Pipelines*).
+``STATUS[6]`` is 1 during the sweep. The configuration registers keep their values, and
+the ``clk`` copies reload from them.
 
 ``ctl_rst_n`` alone returns ``CTRL``, ``LATENCY`` and ``WAIT_LIMIT`` to their reset
 values. The scheduler keeps running and picks up the reset values through its copies
@@ -339,7 +477,9 @@ end and take their event strobes from pipeline registers, at most two cycles beh
 event. A read captures the selected counter register to register into the read data.
 This keeps both the 4-cycle effect delay and the 4-cycle staleness of a counter read
 that the interface allows. ``CTRL[8]`` reaches the counters as a one-cycle ``clk``
-pulse. ``STATUS[31]`` is reserved and is driven by a kept tie-low cell for the B-step.
+pulse. ``REFILLS`` takes one pulse from each backlog macro and adds them, since up to
+eight macros can return a refill in the same cycle. Bits outside the listed fields read
+0. ``STATUS[31]`` is reserved and is driven by a kept tie-low cell for the B-step.
 
 Sizes, rates and budgets
 ------------------------
@@ -394,6 +534,10 @@ At 32 slots (tag 4 bits) we count about 12,100 flops.
 The head banks and the waiting lists grow with ``SLOTS`` and make up most of the
 change across the allowed range. At 40 slots the heads alone add 1,024 flops.
 
+Synthesis of the RTL at 32 slots counts 12,292 flops: head banks 4,352, swap control
+3,730 (with the wait ages), slot control 1,312, ingress 1,044, backlog 992, issue 212,
+counters and registers 609, and 41 at the top level.
+
 Area and outline
 ~~~~~~~~~~~~~~~~
 
@@ -437,14 +581,21 @@ is w = sqrt(27,890 / 5) = 74.7 um wide and 373 um tall. We work with a 74 x 368 
 until RTL freeze, which corresponds to 12,700 um2 and lies within the error of the mean
 cell area. The outline is then fixed from the synthesized area.
 
+The netlist of run 8 has 50,759 cells and 12,300 flops. Counted with every flop at the
+size of its scan twin, its cells take 8,342.2 um2, 18% more than the 7,095 um2 of flops,
+clock gates and other cells estimated above. The floorplan therefore sets a core of
+78.624 x 393.120 um, about 6% larger in each direction than the working outline. The
+derivation is under *Floorplan*.
+
 The backlog macros form a single column of eight, 8 x 42.0 = 336 um tall, which leaves
-368 - 336 = 32 um at mid-height. The west ingress ports need 129 pins. At two M4
-tracks (2 x 0.048 = 0.096 um) per pin they take 12.4 um, so the gap holds them 2.6
-times over on M4 alone. With 2 um of clearance above and below the pins, the column
-fits only while the core is at least 336 + 12.4 + 2 x 2 = 352.4 um tall. A 5:1 core of
-that height is 70.5 um wide and has 24,840 um2, which at 47% needs 11,670 um2 of cells
-and macros. That is 11% below our estimate, and the outline rule at RTL freeze has to
-keep this height (*eysturoy-evs design review*, DR-12).
+368 - 336 = 32 um at mid-height. The west ingress ports need 129 pins. At two M4 tracks
+(2 x 0.048 = 0.096 um) per pin they take 12.4 um, so the gap holds them 2.6 times over
+on M4 alone. With 2 um of clearance above and below the pins, the column fits only while
+the core is at least 336 + 12.4 + 2 x 2 = 352.4 um tall. A 5:1 core of that height is
+70.5 um wide and has 24,840 um2, which at 47% needs 11,670 um2 of cells and macros. That
+is 11% below our estimate, and the outline rule at RTL freeze has to keep this height
+(*eysturoy-evs design review*, DR-12). With the counts macro in the gap, as built, the
+minimum height becomes 384.3 um (see *Floorplan*).
 
 Rates and latencies
 ~~~~~~~~~~~~~~~~~~~
@@ -465,24 +616,31 @@ Rates and latencies
    * - sustained bar
      - 0.75 of the ceiling
      - 3.0
+   * - sustained, measured
+     - the testbench's rotating workload below, latency 8
+     - 3.56
    * - backlog accesses per macro
      - 3.0 / 4 = 0.75 issues per type, at most one write and one refill per event,
        over two macros
      - at most 0.75 per cycle
-   * - miss path
+   * - miss path, ceiling
      - one counts read per event on a single read port
      - 1 per cycle
+   * - miss path, measured
+     - one event of each port at a time, 4 cycles each, with entries lost to swaps,
+       refills and other ports (*Choices made in the RTL*, item 7)
+     - 0.64 per cycle
    * - miss path on one macro
      - each event reads and writes its single-port backlog macro
      - 0.5 per cycle
    * - idle latency
-     - pipeline above
+     - pipeline above, measured on all four types
      - 5 (limit 6)
    * - refill
      - pipeline above, without contention
-     - at most 6, inside ``L`` = 8
+     - 5 (limit 6), inside ``L`` = 8
    * - drain
-     - at most 8 events x 8 cycles, then a swap
+     - at most 8 events x 8 cycles, then a swap, 29 measured behind one busy flow
      - about 80, bound 256
 
 The ceiling and bar at the allowed slot counts are:
@@ -513,13 +671,16 @@ the head of a skid holds its port until that flow issues the type, which can tak
 with tag 0 have been brought into their slots, with every port offering an event in
 every cycle. Port t sends to flows t x ``SLOTS`` / 4, t x ``SLOTS`` / 4 + 1 and so on,
 modulo ``SLOTS``. Each slot then receives one event of each type every ``SLOTS`` cycles.
-With flows drawn at random the rate falls well below the bar, and the specification
-states no rate for such traffic. The miss path reaches one event per cycle only when
-successive miss events use different backlog macros.
+On this workload the testbench measures 3.56 issues per cycle at commit bcb123f. With
+flows drawn at random among the resident flows the rate falls well below the bar. A
+simulation of the RTL gave 2.55 at 32 slots (2.12 at 24 and 2.94 at 40), with the ports
+stalled behind full flows in about 30% of their cycles, and the specification states no
+rate for such traffic. The miss path reaches one event per cycle only when successive
+miss events use different backlog macros and the four ports' entries stay interleaved.
 
-A refill takes at most 6 cycles after its pop, so 2 cycles of the 8-cycle mask are left
-for contention. At latencies below 6 a flow with two events of a type can wait for its
-refill, which the sustained figure does not cover.
+A refill takes 5 cycles after its pop without contention, so 3 cycles of the 8-cycle
+mask are left for contention. At latencies below 6 a flow with two events of a type can
+wait for its refill, which the sustained figure does not cover.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -541,7 +702,7 @@ figure here is an estimate.
      - 1,250 - 38 setup uncertainty, hold uncertainty 8 ps
    * - grant loop
      - one cycle, wires under 41 um
-     - slot control and arbiters in one 27 x 55 um region
+     - slot control and arbiters in about 27 x 55 um of the central logic
    * - head bank select
      - one cycle, about 115 um round trip
      - select into a 30 um deep bank and back to its edge
@@ -571,9 +732,9 @@ figure here is an estimate.
      - 100 MHz
 
 Before routing, the placed design may miss the slow corner by at most 5% of the period
-(about -62 ps), counted with scan flops, clock gates, uncertainty and derates in
-place. At
-most 28% of the cells may be SLVT. Hold is checked at SS and FF. The minimum input delay
+(about -62 ps), counted with scan flops, clock gates, uncertainty and derates in place.
+Run 8 meets it with 77.5 ps of positive slack, with ideal clocks. At most 28% of the
+cells may be SLVT. Hold is checked at SS and FF. The minimum input delay
 is 0 ps, so the port registers miss hold by about the clock insertion delay and get
 hold buffers. The macro inputs miss hold at FF by about 28 ps and get them too
 (*eysturoy-evs design review*, DR-18).
@@ -592,15 +753,15 @@ Ports
    * - west
      - network, application and timer ingress, 3 x 43
      - 129
-     - mid-height gap, M4, 12.4 um
+     - lower part of the mid-height gap, y 170.62 to 193.42 um, M4, 12.4 um needed
    * - east
      - feedback ingress 43, four issue ports 4 x 42
      - 211
-     - mid-height, M4, 20.3 um
+     - mid-height, y 156.56 to 236.56 um, M4, 20.3 um needed
    * - south
      - register port 106, clocks and resets 4, scan 33
      - 143
-     - east of the macro column, M5, 13.7 um
+     - east of the macro column, x 18.72 to 77.62 um, M5, 13.7 um needed
    * - north
      - none
      - 0
@@ -669,97 +830,143 @@ Both paths stay below 14 mV with room for the cell power to be off by a factor o
 A macro reached by a single M5 strap would see about 15 mV, which is why the straps over
 the macros are 2.16 um apart (*eysturoy-evs design review*, DR-17).
 
+The grid as built is denser than the one assumed above (see *Power grid*). The
+estimate of run 8, with default switching activity and the macros' typical-only power,
+drops 1.29% on VDD and 1.01% on VSS at the worst point. Before the macros had a grid of
+their own, the counts macro, reached by only two M5 straps of each net, dropped 2.2%.
+Sign-off computes the drop from the workload's activity.
+
 Floorplan
 ---------
 
-The core is a 74 x 368 um rectangle. The west edge faces the parser and host-queue block
-and the east edge the event processors. The clock, reset, scan and register-port pins
-are on the south edge. The layout below runs from north to south, with x measured from
-the west edge.
+The core is 78.624 x 393.120 um, a 5:1 rectangle. The west edge faces the parser and
+host-queue block and the east edge the event processors. The clock, reset, scan and
+register-port pins are on the south edge. The macro column runs along the west edge as
+below, from north to south, with x measured from the west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 50
+   :widths: 24 76
 
    * - y (um)
-     - macro column, x 0 to 16.72
-     - logic, x 17.72 to 74
-   * - 326 to 368
+     - west edge, from x = 0
+   * - 351.12 to 393.12
      - feedback, bank 0
-     - backlog control and waiting lists of the even slots
-   * - 284 to 326
+   * - 308.58 to 350.58
      - timer, bank 0
-     - as above
-   * - 242 to 284
+   * - 266.04 to 308.04
      - application, bank 0
-     - as above
-   * - 200 to 242
+   * - 223.50 to 265.50
      - network, bank 0
-     - north head bank (even slots) from 212 to 242
-   * - 168 to 200
-     - gap with the west ingress pins
-     - central band from 156 to 212, across the full width in the gap
-   * - 126 to 168
+   * - 194.96 to 222.96
+     - counts macro, 8.36 x 28.0 um
+   * - 169.62 to 194.42
+     - west ingress pins, from 170.62 to 193.42
+   * - 127.62 to 169.62
      - network, bank 1
-     - south head bank (odd slots) from 126 to 156
-   * - 84 to 126
+   * - 85.08 to 127.08
      - application, bank 1
-     - backlog control and waiting lists of the odd slots
-   * - 42 to 84
+   * - 42.54 to 84.54
      - timer, bank 1
-     - as above
-   * - 0 to 42
+   * - 0 to 42.00
      - feedback, bank 1
-     - register block, counters, clock and reset entry
 
-The backlog macros are flush with the west edge and flipped so that their pins face
-east. The north macros are placed MY and the south macros R180, which puts their
-read-data pins at the end nearer the central band. The network macros, which see the
-highest event rate, sit next to the band. Each macro has a 1 um halo.
+Outline
+~~~~~~~
 
-The central band holds the ingress skids and lookups, slot control, the arbiters, the
-miss path, swap sequencing and the last issue stage. We estimate 3,300 flops and 14,000
-other cells there, 2,410 um2 with the counts macro, or 3,710 um2 at 65% density. The gap
-row gives 32 x 74 = 2,370 um2 and the rest takes 24 um of 55 um wide strip, so the band
-is about 56 um tall. The counts macro sits in the band east of x = 18.7 um, so that the
-gap's west edge stays free for pins. Slot control and the arbiters fill a region of
-about 27 x 55 um in the middle of the band, so no grant-loop wire is longer than about
-41 um.
+The outline follows from the synthesized netlist. Its cells take 8,342.2 um2 with every
+flop counted at the size of its scan twin, which replaces it in the floorplan. To that
+we add 2% for spares (166.8 um2), the macros (8 x 16.72 x 42.0 + 8.36 x 28.0 = 5,852.0
+um2) and the tap cells. The width is a whole number k of 0.054 um sites. A row is 0.27
+um, five sites, so a 5:1 core is exactly k rows tall. The floorplan takes the smallest k
+at which the estimated utilization is at most 47%, which is k = 1,456, or 78.624 x
+393.120 um and 30,908.7 um2. With the 4,419 taps as placed (128.9 um2) the starting
+utilization is (8,342.2 + 166.8 + 128.9 + 5,852.0) / 30,908.7 = 14,489.9 / 30,908.7 =
+46.9%. One site less would give 47.02% by the floorplan's estimate of the taps.
 
-Each head bank holds 2,176 flops, a load mux per head bit and the 16:1 stage, about
-1,250 um2, or 30 um of strip height at 70% density. It sits against the central band, so
-the select and its return stay near 115 um. The farthest refill return runs from the
-capture register of an end macro (its read pins are near y = 335 um) to the far corner
-of its head bank at y = 212 um, about 56 + 123 = 179 um in one cycle. Backlog
-controllers sit beside their macros, and the waiting lists take the remaining area of
-each half.
+The column is 8 x 42.0 + 6 x 0.54 = 339.24 um tall, with 0.54 um between the macros of
+one half, so the gap at mid-height is 393.12 - 339.24 = 53.88 um, from y = 169.62 to
+223.50 um. The counts macro takes the upper 28.0 um of the gap with 0.54 um of clearance
+at each end, and 24.8 um remain below it for the 129 west pins, which need 12.4 um. The
+floorplan stops when fewer than 16 um are left for them. That happens below a core
+height of 339.24 + 0.54 + 28.0 + 0.54 + 16 = 384.3 um, which at 47% corresponds to
+13,880 um2 of cells, spares, taps and macros, 4% less than the present netlist. This
+rule replaces the 352.4 um of *eysturoy-evs design review*, DR-12, which did not place
+the counts macro in the gap.
 
-The east pins (issue and feedback) are at mid-height, next to the band and the final
-stage. The west ingress pins use the gap on M4. The south pins stay east of the
-macro column.
+The outline is fixed at RTL freeze. Until then the floorplan recomputes it from each
+netlist, and from then on a netlist change moves the utilization, not the outline.
 
-Spares take at most 2% of the cell area and are grouped in clusters of one scan flop and
-five small gates. No core point, including points over the macros, may be farther than
-20 um from a spare gate or from a spare scan flop. The worst point is on the west edge
-beside a macro. A cluster cell at distance x from the west edge covers it only when the
-vertical pitch p satisfies (p/2)^2 + x^2 <= 400 um2. With x = 17.72 um (macro width plus
-halo) this gives p <= 18.5 um. We use three columns of clusters:
+Macros and logic
+~~~~~~~~~~~~~~~~
 
-* beside the macros, with cells in the first sites east of the halo, every 16 um in y,
-  the end clusters within 8 um of the north and south edges (worst point
-  sqrt(17.72^2 + 8^2) = 19.4 um),
-* at x = 40 um and x = 62 um, every 26 um in y (worst point 17.7 um, at the east edge).
+All nine macros are flush with the west edge and mirrored (MY), so that their pins face
+east toward the logic. Bank 0 (even slots) fills the north half and bank 1 (odd slots)
+the south half, with the types in port order from the middle outward. The network
+macros, which see the highest event rate, are next to the gap, and each type's refill
+return is the same length in both halves. The counts macro closes the column in the
+upper part of the gap, with its pins facing swap control. We first planned it 8 um east
+of the column in front of the gap. There it forced every skid output of the west ports
+north or south around it within 7 um, and that corridor was the most crowded spot of the
+die (*eysturoy-evs design review*, DR-20). Rows keep 1 um clear of the macros' pin
+edges and 0.54 um above and below them, and tap cells stand in a checkerboard at 25 um.
 
-That is 54 clusters, about 40 um2 or 0.6% of cell area. A few more scan flops are placed
-next to the register block for the B-step flag, and the clusters beside the macros
-supply the flops that the B-step needs at each backlog arbiter. In the A-step the spare
-flops already hang on the clock tree.
+The logic is not fenced. With the head banks held in placement regions, the placer kept
+every other cell out of them, and global routing overflowed (DR-21). The only regions
+are strips 2.7 um wide along the pin edge of each backlog macro, for its full height,
+which hold the macro's address, data and capture registers (about 125 flops) within
+about 4 um of its pins. The rest is placed by the timing-driven placer at a target
+density of 0.50, which spreads the central logic over more rows than 0.60 did. The skids
+of the west ports sit in the gap, and each head bank settles in its own half (in run 3,
+the even-slot bank from y = 252 to 327 um and the odd-slot bank from 90 to 237 um, see
+the run record *Backlog registers beside their macros*). The banks spread over more
+height than the 30 um planned, so the select round trip is longer than the 115 um in
+*Timing budget*. The placed design still meets the period with 77.5 ps to spare (run 8),
+and routed timing will show whether that holds.
 
-Signals route on M1 to M7, and M8 and M9 carry power only. Power reaches the cells
-through M1 and M2 rails on every row, M5 straps 0.12 um wide every 10.8 um per net over
-the cells and every 2.16 um per net over the macros (where they reach the macros' M4
-pins), M8 straps 1 um wide every 10.8 um per net, and M9 straps 1 um wide every 10.8 um
-per net. The M9 straps are the block's supply pins, where the chip's grid connects.
+The east pins (issue and feedback) are at mid-height, within 40 um of the middle. The
+west ingress pins use the lower part of the gap on M4. The south pins stay east of the
+macro column on M5, with both clocks side by side at the middle of the logic's south
+edge and the scan pins in pairs, chain 0 westmost.
+
+Spares
+~~~~~~
+
+Spares take at most 2% of the cell area. They are grouped in clusters of ten small gates
+(inverter, buffer, NAND2, NOR2, AND2, OR2, AO21, OA21, AOI22, NAND3), two scan flops and
+a tie cell that holds their inputs low. No core point, including points over the macros,
+may be farther than 20 um from a spare gate or from a spare scan flop. The worst point
+is on the west edge beside a macro. A cluster at distance x from the west edge covers it
+only when the vertical pitch p satisfies (p/2)^2 + x^2 <= 400 um2, which at x = 17.72 um
+(macro width plus the 1 um halo) gives p <= 18.5 um. The clusters stand in three
+columns:
+
+* beside the macro column at x = 17.72 um, every 12 um in y from y = 4.56 um, which
+  puts the worst west-edge point at sqrt(17.72^2 + 6^2) = 18.7 um and leaves room for
+  legalization,
+* at 0.5 and 0.84 of the logic's width (x = 48.17 and 68.88 um), every 28 um in y from
+  y = 0.56 um (worst point sqrt(9.74^2 + 14^2) = 17.1 um, at the east edge).
+
+That is 33 + 2 x 15 = 63 clusters. Four more scan flops stand at the centre of the
+``ctl_clk`` register flops for the B-step flag, and the clusters beside the column
+supply the flops that the B-step needs at each backlog arbiter. A cluster that lands in
+a backlog strip joins its region, or legalization would push it out. In run 8 the 824
+spare cells take 111.7 um2, 1.25% of the cell area, and the farthest core point is 19.0
+um from a spare gate and 19.6 um from a spare flop. In the A-step the spare flops
+already hang on the clock tree.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M2 to M7, and M8 and M9 carry power only. Power reaches the cells
+through M1 and M2 rails on every row, M5 straps 0.12 um wide every 5.4 um per net, M6
+straps 0.288 um wide and M7 straps 0.544 um wide every 10.8 um per net, and an M8 and
+M9 mesh of straps 1.6 um wide every 12 um per net. Over the macros a grid of their own
+adds M5 straps every 2.16 um and M6 straps every 5.4 um, connected down to the macros'
+M4 supply pins and up to M7. The M9 straps are the block's supply pins, where the chip's
+grid connects. The scan swap, which builds every flop anew, runs before the grid's
+supply connections, and placement connects the supply pins of added cells again after
+legalization (DR-22).
 
 Clocking, clock gating and scan
 -------------------------------
@@ -800,7 +1007,7 @@ B-step adds, moves and resizes no instance, and the clock tree is not touched.
 1. Refill first. While no more than two events wait in a type's skid, a pending refill
    read of that type gets its macro before an enqueue write.
 2. Stall flag. A sticky bit in ``STATUS[31]`` records that some enqueue stalled on a
-   full flow, and a read of ``STATUS`` clears it.
+   full flow, and a read of ``STATUS`` that returns it set clears it.
 
 The A-step has the signals that both changes use. Each ingress has the write grant with
 its retry path, the skid fill level and the full-flow stall of its type. Two hooks are
@@ -816,8 +1023,11 @@ a whole cycle. The patched RTL has the same register.
 
 For change 2, the flag is a spare flop on ``clk`` next to the register block, and a set
 has priority over a clear. It is cleared by a single-cycle ``clk`` pulse on the first
-``clk`` edge after the register block has captured a ``STATUS`` read. A stall in any
-cycle is then either part of the value read or still set afterwards. The strobe of a
+``clk`` edge after the register block has captured a ``STATUS`` read that returned the
+flag set. A stall in any cycle is then either part of a value read as set or still set
+afterwards. The clear must depend on the value read, because a stall that sets the flag
+at the capture edge itself is not in the value captured, and an unconditional clear one
+edge later would lose it (DR-24). The strobe of a
 ``STATUS`` read is a named net with a kept buffer, so that the B-step can find it.
 
 Equivalence is proved between the B-step netlist and the patched RTL. The B-step has a
@@ -833,7 +1043,9 @@ swap control. The pipeline model follows one slot, two flows and one type cycle 
 cycle, with the stalls and bypasses stated here. A counterexample becomes a bench test.
 The top-level testbench checks itself against this specification and the interface
 specification, and its author is not the author of the RTL. It prints ``FIGURE
-sustained_rate``, ``FIGURE idle_issue_cycles`` and ``FIGURE peak_issues``. The review of
+sustained_rate``, ``FIGURE idle_issue_cycles`` and ``FIGURE peak_issues``, and its
+many-flow run prints ``FIGURE miss_rate``. At commit bcb123f they read 3.56, 5, 4 and
+0.64. The review of
 this plan, with the run that covers each finding, is kept in *eysturoy-evs design
 review*.
 
