@@ -246,8 +246,9 @@ Refill and write on one backlog row
   A refill read and an enqueue write to the same row are ordered so that the refill
   returns the event written before it. An enqueue to a slot and type with a refill
   pending waits until the refill read of that slot and type has been granted its
-  macro, not until the refill returns. The outcome at the pins is the same as if it
-  waited for the return. In the A-step an enqueue write wins the memory over a refill
+  macro, not until the refill returns. With no other traffic on its type, an event in
+  a full-flow stall therefore moves on at the edge at which the issue that relieves
+  it is seen at the issue port. In the A-step an enqueue write wins the memory over a refill
   read on different rows.
 
 Miss path and swap

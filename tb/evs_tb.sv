@@ -32,6 +32,10 @@ module evs_tb;
   // events have passed the miss path, which the bounds below allow for.
   localparam longint MISS_PATH = 16;
 
+  // A counter is read from a value no more than 4 cycles old, and counts an
+  // issue a few cycles after the pins show it.
+  localparam longint COUNT_LAG = 8;
+
   localparam longint NEVER = 64'h0fff_ffff_ffff_ffff;
 
   // register offsets
@@ -234,6 +238,12 @@ module evs_tb;
   longint write_accept_edge;
   longint read_accept_edge;
   bit hold_rready;
+  bit hold_bready;
+
+  // response channels as last seen, for the AXI hold rules
+  bit read_stalled;
+  bit write_stalled;
+  logic [31:0] stalled_rdata;
 
   // clocks
   initial begin
@@ -265,6 +275,10 @@ module evs_tb;
     seeded = 1'b0;
     field_serial = 0;
     hold_rready = 1'b0;
+    hold_bready = 1'b0;
+    read_stalled = 1'b0;
+    write_stalled = 1'b0;
+    stalled_rdata = '0;
     write_wanted = 1'b0;
     read_wanted = 1'b0;
     write_address = '0;
@@ -594,8 +608,25 @@ module evs_tb;
       s_axil_arvalid = 1'b1;
       s_axil_araddr = read_address;
     end
-    s_axil_bready = 1'b1;
+    // A response that was not taken at the last edge stays, unchanged, until it
+    // is taken. A ctl_clk reset may drop it, so the rule rests from the reset
+    // pin's fall until the reset has ended.
+    if (cycle >= ctl_rst_fall && cycle <= ctl_rst_rise + CTL_RESET_DELAY) begin
+      read_stalled = 1'b0;
+      write_stalled = 1'b0;
+    end
+    if (read_stalled && !s_axil_rvalid)
+      fail("rvalid fell before the read response was taken");
+    if (read_stalled && s_axil_rvalid && s_axil_rdata !== stalled_rdata)
+      fail($sformatf("rdata changed from %h to %h while rvalid waited for rready", stalled_rdata, s_axil_rdata));
+    if (write_stalled && !s_axil_bvalid)
+      fail("bvalid fell before the write response was taken");
+
+    s_axil_bready = !hold_bready;
     s_axil_rready = !hold_rready;
+    read_stalled = s_axil_rvalid && !s_axil_rready;
+    write_stalled = s_axil_bvalid && !s_axil_bready;
+    stalled_rdata = s_axil_rdata;
 
     // protocol
     if (cycle >= ctl_rst_fall + CTL_RESET_DELAY) begin
@@ -933,8 +964,26 @@ module evs_tb;
   task automatic test_latency();
     longint worst;
     int flow;
+    int port;
     longint sent;
     longint seen;
+
+    // The first event of a flow that is not resident, into its empty slot and
+    // then by a swap with the idle flow that holds the slot. The specification
+    // gives no figure for this, so it is only printed.
+    worst = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        port = (s + k) % TYPES;
+        flow = s + SLOTS * (k + s % 3);
+        send(port, flow);
+        wait_transfer(port, cycle, sent);
+        wait_issue(port, flow, sent, 100, seen);
+        if (seen - sent > worst) worst = seen - sent;
+        drain();
+      end
+    end
+    $display("FIGURE fill_issue_cycles %0d", worst);
 
     worst = 0;
     for (int t = 0; t < TYPES; t++) begin
@@ -1034,6 +1083,8 @@ module evs_tb;
 
   task automatic test_swap();
     logic [31:0] swaps;
+    int slot;
+    int load [$];
     int a;
     int b;
     int port_a;
@@ -1083,6 +1134,27 @@ module evs_tb;
       drain();
     end
 
+    // A swap whose backlog reads wait for their macros: the resident flow goes
+    // idle while the port of the incoming flow's type loads the slot's bank.
+    register_write(ADDR_WAIT_LIMIT, 32'd0);
+    for (int t = 0; t < TYPES; t++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        slot = 2 * (2 + t) + bank;
+        port_a = (t + 1) % TYPES;
+        load.delete();
+        for (int k = bank; load.size() < 6; k += 2) if (k != slot) load.push_back(k);
+        send(port_a, slot);
+        foreach (load[i]) send(t, load[i]);
+        drain();
+        at = cycle + 4;
+        for (int k = 0; k < 20; k++) send(port_a, slot, at + 6 * longint'(k));
+        send(t, slot + SLOTS * (1 + bank), at + 6);
+        for (int k = 0; k < 400; k++) send(t, load[k % load.size()], at + 20);
+        drain();
+      end
+    end
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_0100);
+
     // three flows on each of eight slots, in bursts
     pool.delete();
     for (int s = 0; s < 8; s++)
@@ -1104,6 +1176,7 @@ module evs_tb;
   endtask
 
   task automatic test_drain();
+    int waiting;
     longint start;
     longint third;
     longint seen;
@@ -1164,6 +1237,24 @@ module evs_tb;
     if (seen - third > age_limit + DRAIN_BOUND + MISS_PATH)
       fail($sformatf("age rule released a waiting event after %0d cycles", seen - third));
     drain();
+
+    // MAX_WAIT of one waiting flow on each slot in turn, age rule off
+    register_write(ADDR_WAIT_LIMIT, 32'd0);
+    for (int s = 0; s < SLOTS; s++) begin
+      waiting = s + SLOTS * (1 + s % 3);
+      send(T_APP, s);
+      drain();
+      start = cycle + 4;
+      for (int k = 0; k < 12; k++) send(T_APP, s, start + 6 * longint'(k));
+      send(T_TMR, waiting, start + 6);
+      wait_accepted(T_TMR, accepted[T_TMR] + 1, third);
+      cycles(int'(MISS_PATH) + 8);
+      register_read(ADDR_MAX_WAIT, value);
+      if (value[15:0] == 0 || longint'(value[15:0]) > cycle - third)
+        fail($sformatf("MAX_WAIT %0d, %0d cycles after the transfer of the only waiting event (slot %0d)",
+                       value[15:0], cycle - third, s));
+      drain();
+    end
     check_counters();
     check_settled();
   endtask
@@ -1171,6 +1262,7 @@ module evs_tb;
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] previous;
+    longint snapshot;
     longint sent;
     longint seen;
     int flows [$];
@@ -1314,6 +1406,35 @@ module evs_tb;
     cycles(150);
     register_write(ADDR_LATENCY, 32'h0000_8888);
     cycles(100);
+
+    // a read response held by rready low while the counter goes on counting
+    for (int t = 0; t < TYPES; t++) begin
+      hold_rready = 1'b1;
+      read_address = ADDR_ISSUED + 12'(4 * t);
+      read_done = 1'b0;
+      read_wanted = 1'b1;
+      sent = cycle;
+      while (!(read_waits_response && s_axil_rvalid) && cycle - sent < RESPONSE_BOUND) @(posedge clk);
+      snapshot = issued[t];
+      cycles(20 + 10 * t);
+      hold_rready = 1'b0;
+      wait_read();
+      if (longint'(read_data) > snapshot || longint'(read_data) + COUNT_LAG < snapshot)
+        fail($sformatf("ISSUED[%0d] read %0d, while %0d issues were seen as rvalid rose", t, read_data, snapshot));
+    end
+
+    // a write response held by bready low
+    hold_bready = 1'b1;
+    write_address = ADDR_WAIT_LIMIT;
+    write_data = 32'h0000_0100;
+    write_strobe = 4'hF;
+    write_done = 1'b0;
+    write_wanted = 1'b1;
+    sent = cycle;
+    while (!(write_waits_response && s_axil_bvalid) && cycle - sent < RESPONSE_BOUND) @(posedge clk);
+    cycles(20);
+    hold_bready = 1'b0;
+    wait_write();
     drain();
     check_counters();
     check_settled();
