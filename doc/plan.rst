@@ -1042,7 +1042,7 @@ small Murphi models, both with one slot, two flows and two types (the second typ
 a flow stay busy through a drain). The message model covers ingress, slot control, the
 backlog and swap control. The pipeline model follows the same size cycle by cycle, with
 the stalls and bypasses stated here. Each counterexample becomes a bench test, and
-*eysturoy-evs storage protocol models* gives their results and what they leave out.
+*Models of the storage protocol* gives their results and what they leave out.
 The top-level testbench checks itself against this specification and the interface
 specification, and its author is not the author of the RTL. It prints ``FIGURE
 sustained_rate``, ``FIGURE idle_issue_cycles`` and ``FIGURE peak_issues``, and its
