@@ -1,0 +1,96 @@
+# Clock tree skew and insertion delay per clock and corner, on the routed design
+
+# Budgets in ps. Skew is held to 5% of the clk period for both clocks, because
+# ctl_clk registers trade data with clk registers in 1.25 ns windows. The two
+# trees share no cell, so a crossing path takes the 5% derate on both whole
+# trees, 10% of the insertion delay: 625 ps keeps that within the same 5%.
+set skew_budget 62.5
+set insertion_budget 625.0
+
+set kit $::env(PLATFORM_DIR)
+set failed 0
+
+proc item {name passed figure} {
+  puts [format "clock: %-36s %-64s %s" $name $figure [expr {$passed ? "PASS" : "FAIL"}]]
+  if {!$passed} {
+    incr ::failed
+  }
+}
+
+# Inputs
+
+foreach name {CLOCK_DEF CLOCK_SPEF_SLOW CLOCK_SPEF_FAST} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    item inputs 0 "missing $name [expr {[info exists ::env($name)] ? $::env($name) : {}}]"
+    puts "clock: FAIL ($failed failed)"
+    exit 1
+  }
+}
+
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $kit/lef/fakeram_256x64.lef
+read_lef $kit/lef/fakeregfile_64x64.lef
+
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_64x64.lib
+}
+
+read_def $::env(CLOCK_DEF)
+read_spef -corner slow $::env(CLOCK_SPEF_SLOW)
+read_spef -corner fast $::env(CLOCK_SPEF_FAST)
+
+# Clocks
+
+# Only the trees are measured, so the clocks are made here without the
+# functional SDC and its derates: the figures are nominal at each corner.
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name ctl_clk -period 2500 [get_ports ctl_clk]
+set_propagated_clock [all_clocks]
+
+# Latency at every sink
+
+set rows {}
+foreach clock {clk ctl_clk} {
+  set sinks [llength [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]]
+  foreach corner {slow fast} {
+    with_output_to_variable text [list report_clock_latency -clocks $clock -scenes $corner -digits 1]
+    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*\n\s*([-\d.]+)\s+skew} $text -> low high skew]} {
+      item "$clock $corner" 0 "no latency in the report of $sinks sinks"
+      continue
+    }
+    lappend rows [list $clock $corner $sinks $low $high $skew]
+    set built [expr {$sinks > 0 && $high > 0.0}]
+    item "$clock $corner skew" [expr {$built && $skew <= $skew_budget}] \
+      "[format %.1f $skew] ps over $sinks sinks, budget [format %.1f $skew_budget]"
+    item "$clock $corner insertion" [expr {$built && $high <= $insertion_budget}] \
+      "[format %.1f $high] ps (shortest [format %.1f $low]), budget [format %.0f $insertion_budget]"
+  }
+}
+
+# Table
+
+set lines [list [format "%-8s %-6s %6s %10s %10s %8s" clock corner sinks "min ps" "max ps" "skew ps"]]
+foreach row $rows {
+  lappend lines [format "%-8s %-6s %6d %10.1f %10.1f %8.1f" {*}$row]
+}
+puts [join $lines \n]
+if {[info exists ::env(CLOCK_TABLE)]} {
+  set handle [open $::env(CLOCK_TABLE) w]
+  puts $handle [join $lines \n]
+  close $handle
+}
+
+puts "clock: [expr {$failed ? {FAIL} : {PASS}}] ($failed failed)"
+exit [expr {$failed ? 1 : 0}]
