@@ -185,6 +185,18 @@ module evs_tb;
   int peak;
   longint issues_total;
 
+  // transfers and issues of a directed test, in the order seen
+  typedef struct packed {
+    int port;
+    int flow;
+    longint clock_edge;
+    logic [31:0] field;
+  } seen_event_t;
+
+  bit recording;
+  seen_event_t transfer_record [$];
+  seen_event_t issue_record [$];
+
   // latency in force for the slot mask
   int latency_old [TYPES];
   int latency_new [TYPES];
@@ -273,6 +285,7 @@ module evs_tb;
     issues_total = 0;
     offer_percent = 100;
     seeded = 1'b0;
+    recording = 1'b0;
     field_serial = 0;
     hold_rready = 1'b0;
     hold_bready = 1'b0;
@@ -411,6 +424,7 @@ module evs_tb;
     accepted[t]++;
     last_transfer[t] = cycle;
     slot_touched[f % SLOTS] = 1'b1;
+    if (recording) transfer_record.push_back('{t, f, cycle, in_field[t]});
   endfunction
 
   task automatic watch_issues();
@@ -447,6 +461,7 @@ module evs_tb;
         void'(held_edge[t][f].pop_front());
         held_total--;
       end
+      if (recording) issue_record.push_back('{t, f, cycle, out_field[t]});
 
       if (cycle < slot_free_from[s])
         fail($sformatf("port %0d flow %0d issued from slot %0d inside its mask, free from edge %0d",
@@ -935,6 +950,109 @@ module evs_tb;
     seen_edge = last_transfer[t];
   endtask
 
+  // directed tests from the protocol models
+
+  task automatic record_start();
+    transfer_record.delete();
+    issue_record.delete();
+    recording = 1'b1;
+  endtask
+
+  function automatic longint transfer_edge(input int port, input int flow, input int rank);
+    int seen;
+    seen = 0;
+    foreach (transfer_record[i]) begin
+      if (transfer_record[i].port == port && transfer_record[i].flow == flow) begin
+        if (seen == rank) return transfer_record[i].clock_edge;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint issue_edge(input int port, input int flow, input int rank);
+    int seen;
+    seen = 0;
+    foreach (issue_record[i]) begin
+      if (issue_record[i].port == port && issue_record[i].flow == flow) begin
+        if (seen == rank) return issue_record[i].clock_edge;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Every event recorded since record_start issued exactly once, in the
+  // order of its port and flow, with its own field.
+  task automatic record_check(input string label);
+    int rank;
+    int seen;
+    int transfers;
+    int issues;
+    bit found;
+    recording = 1'b0;
+
+    foreach (transfer_record[i]) begin
+      rank = 0;
+      for (int j = 0; j < i; j++) begin
+        if (transfer_record[j].port == transfer_record[i].port && transfer_record[j].flow == transfer_record[i].flow)
+          rank++;
+      end
+      seen = 0;
+      found = 1'b0;
+      foreach (issue_record[k]) begin
+        if (!found && issue_record[k].port == transfer_record[i].port
+            && issue_record[k].flow == transfer_record[i].flow) begin
+          if (seen == rank) begin
+            found = 1'b1;
+            if (issue_record[k].field !== transfer_record[i].field)
+              fail($sformatf("%s: port %0d flow %0d issued field %h at edge %0d as its event %0d, accepted with %h",
+                             label, issue_record[k].port, issue_record[k].flow, issue_record[k].field,
+                             issue_record[k].clock_edge, rank, transfer_record[i].field));
+          end
+          seen++;
+        end
+      end
+      if (!found)
+        fail($sformatf("%s: port %0d flow %0d event accepted at edge %0d never issued",
+                       label, transfer_record[i].port, transfer_record[i].flow, transfer_record[i].clock_edge));
+    end
+
+    // each port and flow once, at its first issue
+    foreach (issue_record[k]) begin
+      found = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        if (issue_record[j].port == issue_record[k].port && issue_record[j].flow == issue_record[k].flow)
+          found = 1'b1;
+      end
+      if (found) continue;
+
+      transfers = 0;
+      issues = 0;
+      foreach (transfer_record[i]) begin
+        if (transfer_record[i].port == issue_record[k].port && transfer_record[i].flow == issue_record[k].flow)
+          transfers++;
+      end
+      foreach (issue_record[j]) begin
+        if (issue_record[j].port == issue_record[k].port && issue_record[j].flow == issue_record[k].flow)
+          issues++;
+      end
+      if (transfers != 0 && issues > transfers)
+        fail($sformatf("%s: port %0d flow %0d issued %0d times for %0d events", label,
+                       issue_record[k].port, issue_record[k].flow, issues, transfers));
+    end
+  endtask
+
+  // A clk reset on a quiet block, which empties every slot
+  task automatic empty_slots();
+    drain();
+    rst_request = 1'b1;
+    cycles(8);
+    rst_request = 1'b0;
+    wait_ready(150);
+    cycles(4);
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -1021,6 +1139,62 @@ module evs_tb;
     check_counters();
   endtask
 
+  // Flow B, which waits behind the resident flow A, gets a network and a
+  // timer event in one cycle and one cycle apart. Both must take the miss
+  // path, so A is kept in flight by a 15-cycle application latency.
+  task automatic two_types_in_miss_path();
+    int a;
+    int b;
+    longint at;
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    string label;
+    a = 12;
+    b = a + SLOTS;
+    register_write(ADDR_LATENCY, 32'h0000_88F8);
+    for (int apart = -1; apart <= 1; apart++) begin
+      label = $sformatf("two types of one flow in the miss path, timer %0d cycles after network", apart);
+      send(T_APP, a);
+      drain();
+      counter_read(ADDR_MISSES, misses_before);
+      record_start();
+      at = cycle + 4;
+      send(T_APP, a, at);
+      send(T_NET, b, at + 1 + ((apart < 0) ? 1 : 0));
+      send(T_TMR, b, at + 1 + ((apart > 0) ? 1 : 0));
+      drain();
+      record_check(label);
+      counter_read(ADDR_MISSES, misses_after);
+      if (misses_after - misses_before != 2)
+        fail($sformatf("%s: MISSES rose by %0d, expected 2", label, misses_after - misses_before));
+    end
+    register_write(ADDR_LATENCY, 32'h0000_8888);
+  endtask
+
+  // The second event of a flow arrives on another port around the cycle in
+  // which the fill that its first event started commits. The fill commits
+  // 13 edges after the first transfer, 5 edges to the swap candidate and 8
+  // more to the commit.
+  task automatic stale_miss_answer();
+    int flow;
+    longint at;
+    longint commit;
+    string label;
+    for (int offset = -3; offset <= 3; offset++) begin
+      flow = 19 + offset + SLOTS;
+      label = $sformatf("stale miss answer, lookup %0d cycles from the fill commit", offset);
+      record_start();
+      at = cycle + 4;
+      commit = at + 13;
+      send(T_NET, flow, at);
+      send(T_TMR, flow, commit - 1 + longint'(offset));
+      drain();
+      $display("%s: issues at %0d and %0d", label, issue_edge(T_NET, flow, 0) - at, issue_edge(T_TMR, flow, 0) - at);
+      leave_and_return(flow, T_NET, T_TMR, label);
+      record_check(label);
+    end
+  endtask
+
   task automatic test_miss();
     longint start;
     longint transfers_start;
@@ -1052,6 +1226,13 @@ module evs_tb;
     counter_read(ADDR_SWAPS, swaps);
     if (swaps < SLOTS) fail($sformatf("only %0d swaps with many flows per slot", swaps));
     check_settled();
+
+    // directed tests from the protocol models
+    two_types_in_miss_path();
+    empty_slots();
+    stale_miss_answer();
+    check_counters();
+    check_settled();
   endtask
 
   task automatic popenq_sweep();
@@ -1071,6 +1252,97 @@ module evs_tb;
     end
   endtask
 
+  // Two back-to-back events of an idle resident flow. At gap 0 the second
+  // one's lookup meets the first one's grant (DR-1).
+  task automatic pop_meets_enqueue();
+    int flow;
+    longint at;
+    longint first;
+    longint second;
+    for (int t = 0; t < TYPES; t++) begin
+      flow = 20 + t;
+      send(t, flow);
+      drain();
+      for (int gap = 0; gap <= 4; gap++) begin
+        record_start();
+        at = cycle + 4;
+        send(t, flow, at);
+        send(t, flow, at + 1 + longint'(gap));
+        drain();
+        record_check($sformatf("pop meets enqueue, port %0d gap %0d", t, gap));
+        first = issue_edge(t, flow, 0);
+        second = issue_edge(t, flow, 1);
+        $display("pop meets enqueue: port %0d gap %0d, transfers at %0d and %0d, issues at %0d and %0d",
+                 t, gap, transfer_edge(t, flow, 0) - at, transfer_edge(t, flow, 1) - at, first - at, second - at);
+        if (first >= 0 && second >= 0 && second - first < longint'(latency_at(t, second)))
+          fail($sformatf("pop meets enqueue, port %0d gap %0d: issues %0d cycles apart, latency %0d",
+                         t, gap, second - first, latency_at(t, second)));
+      end
+    end
+  endtask
+
+  // A resident flow holds one network event behind an application issue,
+  // and its second event is written to position 1 around the cycle in which
+  // the first is granted.
+  task automatic refill_after_write();
+    int flow;
+    longint at;
+    longint grant;
+    longint lead;
+    flow = 24;
+    send(T_NET, flow);
+    drain();
+
+    // the grant comes two edges after the transfer and then after the mask
+    for (int offset = -2; offset <= 3; offset++) begin
+      record_start();
+      at = cycle + 4;
+      grant = at + 2 + longint'(latency_at(T_APP, at));
+      send(T_APP, flow, at);
+      send(T_NET, flow, at + 1);
+      send(T_NET, flow, grant - 1 - longint'(offset));
+      drain();
+      record_check($sformatf("refill after a position-1 write, offset %0d", offset));
+
+      // issue seen 3 edges after its grant, write committed 1 edge after its transfer
+      lead = (issue_edge(T_NET, flow, 0) - 3) - (transfer_edge(T_NET, flow, 1) + 1);
+      $display("refill after a position-1 write: grant %0d cycles after the write, issues %0d cycles apart",
+               lead, issue_edge(T_NET, flow, 1) - issue_edge(T_NET, flow, 0));
+    end
+  endtask
+
+  // A resident flow pops from count 2 while a miss-path write of another
+  // flow of the same bank takes the macro, and a third event follows.
+  task automatic refill_behind_miss_write();
+    int flow;
+    int other;
+    longint at;
+    longint grant;
+    longint miss_at;
+    flow = 26;
+    send(T_NET, flow);
+    drain();
+    for (int offset = -2; offset <= 2; offset++) begin
+      other = 28 + SLOTS * (offset + 3);
+      record_start();
+      at = cycle + 4;
+      grant = at + 2 + longint'(latency_at(T_APP, at));
+
+      // the miss path merges and writes 4 edges after its event's transfer
+      miss_at = grant - 2 + longint'(offset);
+      send(T_APP, flow, at);
+      send(T_NET, flow, at + 1);
+      send(T_NET, flow, at + 2);
+      send(T_NET, other, miss_at);
+      send(T_NET, flow, (miss_at + 1 > grant + 1) ? miss_at + 1 : grant + 1);
+      drain();
+      record_check($sformatf("refill behind a miss-path write, offset %0d", offset));
+      $display("refill behind a miss-path write: offset %0d, issues of flow %0d at %0d, %0d and %0d", offset, flow,
+               issue_edge(T_NET, flow, 0) - grant, issue_edge(T_NET, flow, 1) - grant,
+               issue_edge(T_NET, flow, 2) - grant);
+    end
+  endtask
+
   task automatic test_popenq();
     popenq_sweep();
     register_write(ADDR_LATENCY, 32'h0000_1010);
@@ -1079,6 +1351,145 @@ module evs_tb;
     popenq_sweep();
     check_counters();
     check_settled();
+
+    // directed tests from the protocol models
+    register_write(ADDR_LATENCY, 32'h0000_8888);
+    pop_meets_enqueue();
+    refill_after_write();
+    refill_behind_miss_write();
+    check_counters();
+    check_settled();
+  endtask
+
+  // Another flow of the slot takes it over. Two more events of the flow on
+  // each of its ports then take the miss path, where a count left over from
+  // its stay would show as a full flow.
+  task automatic leave_and_return(input int flow, input int port_a, input int port_b, input string label);
+    logic [31:0] stall_a;
+    logic [31:0] stall_b;
+    logic [31:0] value;
+    send((port_a + 1) % TYPES, flow + SLOTS);
+    drain();
+
+    counter_read(ADDR_STALL + 12'(4 * port_a), stall_a);
+    counter_read(ADDR_STALL + 12'(4 * port_b), stall_b);
+    send(port_a, flow);
+    send(port_a, flow);
+    if (port_b != port_a) begin
+      send(port_b, flow);
+      send(port_b, flow);
+    end
+    drain();
+    counter_read(ADDR_STALL + 12'(4 * port_a), value);
+    if (value != stall_a) fail($sformatf("%s: STALL[%0d] rose by %0d", label, port_a, value - stall_a));
+    counter_read(ADDR_STALL + 12'(4 * port_b), value);
+    if (value != stall_b) fail($sformatf("%s: STALL[%0d] rose by %0d", label, port_b, value - stall_b));
+  endtask
+
+  // Two events of one flow into an empty slot, the second close behind the
+  // first, so that the fill meets the second one on its way in (DR-3). The
+  // flow then leaves, and two more events of each of its types take the miss
+  // path, where a count left behind by the fill would show as a full flow.
+  //
+  // In an idle block the second event waits in its skid until the fill is
+  // done. A swap on slot 31 whose event leads the first one by 7 cycles (6
+  // at the largest gap on one port) keeps the fill back until the second
+  // event is inside the miss path.
+  task automatic fill_meets_miss(input int first_slot, input bit two_types, input bit delayed);
+    int flow;
+    int port_a;
+    int port_b;
+    int other;
+    longint at;
+    string label;
+    for (int gap = 0; gap <= 6; gap++) begin
+      flow = first_slot + gap + SLOTS;
+      port_a = gap % TYPES;
+      port_b = two_types ? (gap + 2) % TYPES : port_a;
+      other = 31 + SLOTS * (1 + (gap + int'(two_types)) % 2);
+      label = $sformatf("fill meets a miss-path event, ports %0d and %0d, gap %0d", port_a, port_b, gap);
+      if (delayed) label = {label, ", fill held back"};
+      record_start();
+      at = cycle + 10;
+      if (delayed) send((port_a + 1) % TYPES, other, at - ((!two_types && gap == 6) ? 6 : 7));
+      send(port_a, flow, at);
+      send(port_b, flow, two_types ? at + longint'(gap) : at + 1 + longint'(gap));
+      drain();
+      leave_and_return(flow, port_a, port_b, label);
+      record_check(label);
+    end
+  endtask
+
+  // Flow A is resident and in flight while flow B of its slot waits. An
+  // event of A is looked up around the cycle in which A goes idle and the
+  // slot becomes a swap candidate (DR-2). Slots 0 to 9 hold flows of tag 1.
+  task automatic swap_start_meets_enqueue();
+    int a;
+    int b;
+    int later;
+    longint at;
+    longint seen;
+    longint idle;
+    longint start;
+    longint b_transfer;
+    longint handled;
+    logic [31:0] swaps_before;
+    logic [31:0] swaps_after;
+    string label;
+
+    for (int offset = -3; offset <= 5; offset++) begin
+      a = offset + 3 + SLOTS;
+      b = a + SLOTS;
+      label = $sformatf("swap start meets an enqueue, lookup %0d cycles from the candidate", offset);
+      counter_read(ADDR_SWAPS, swaps_before);
+      record_start();
+      at = cycle + 4;
+      send(T_NET, a, at);
+      send(T_APP, b, at + 1);
+
+      // A's grant is 3 edges before its issue, and its slot idles in the
+      // cycle that ends L - 1 edges after the grant
+      wait_issue(T_NET, a, at, 100, seen);
+      idle = seen - 3 + longint'(latency_at(T_NET, seen)) - 1;
+      send(T_NET, a, idle + longint'(offset));
+      drain();
+      record_check(label);
+
+      // one swap brings B in, and a second one brings A back when its event lost the race
+      counter_read(ADDR_SWAPS, swaps_after);
+      later = (issue_edge(T_NET, a, 1) > issue_edge(T_APP, b, 0)) ? 1 : 0;
+      $display("%s: A's second event issued %0d, B's event %0d, swaps %0d", label,
+               issue_edge(T_NET, a, 1) - at, issue_edge(T_APP, b, 0) - at, swaps_after - swaps_before);
+      if (swaps_after - swaps_before != 32'(1 + later))
+        fail($sformatf("%s: SWAPS rose by %0d, expected %0d", label, swaps_after - swaps_before, 1 + later));
+    end
+
+    // an event of A in every cycle in which the swap could start, until the age rule drains the slot
+    a = 9 + SLOTS;
+    b = a + SLOTS;
+    label = "swap start met by every lookup";
+    record_start();
+    at = cycle + 4;
+    send(T_NET, a, at);
+    send(T_APP, b, at + 1);
+    wait_transfer(T_APP, at, b_transfer);
+    start = cycle;
+    handled = at;
+    while (last_issue[T_APP][b] <= b_transfer && cycle - start < 2000) begin
+      @(posedge clk);
+      if (last_issue[T_NET][a] > handled) begin
+        handled = last_issue[T_NET][a];
+        send(T_NET, a, handled - 3 + longint'(latency_at(T_NET, handled)) - 1);
+      end
+    end
+    seen = last_issue[T_APP][b];
+    $display("%s: waiting event issued %0d cycles after its transfer, wait limit %0d", label,
+             seen - b_transfer, wait_limit_value[15:0]);
+    if (seen <= b_transfer || seen - b_transfer > longint'(wait_limit_value[15:0]) + DRAIN_BOUND + MISS_PATH)
+      fail($sformatf("%s: waiting event not issued within %0d cycles", label,
+                     longint'(wait_limit_value[15:0]) + DRAIN_BOUND + MISS_PATH));
+    drain();
+    record_check(label);
   endtask
 
   task automatic test_swap();
@@ -1173,6 +1584,74 @@ module evs_tb;
     $display("swaps %0d", swaps);
     if (swaps < 40) fail($sformatf("only %0d swaps, the directed steps alone make 40", swaps));
     check_settled();
+
+    // directed tests from the protocol models
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_0100);
+    empty_slots();
+    fill_meets_miss(0, 1'b0, 1'b0);
+    fill_meets_miss(7, 1'b1, 1'b0);
+    fill_meets_miss(14, 1'b0, 1'b1);
+    fill_meets_miss(21, 1'b1, 1'b1);
+    swap_start_meets_enqueue();
+    check_counters();
+    check_settled();
+  endtask
+
+  // Flow A stays resident with an application event every L cycles while
+  // flow B of its slot sends network events (DR-4). With three, the third
+  // stalls the network port until the slot drains. With one, the age rule
+  // drains the slot. A's events held back meanwhile take the miss path.
+  task automatic drain_behind_busy(input int waiting_events, input int age_limit);
+    int a;
+    int b;
+    longint at;
+    longint latency;
+    longint last;
+    longint seen;
+    longint bound;
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+    logic [31:0] stall_rise;
+    string label;
+    a = 3;
+    b = a + SLOTS;
+    label = $sformatf("drain behind a busy flow (waiting events %0d, wait limit %0d)", waiting_events, age_limit);
+    register_write(ADDR_WAIT_LIMIT, 32'(age_limit));
+    send(T_APP, a);
+    drain();
+
+    counter_read(ADDR_MISSES, misses_before);
+    counter_read(ADDR_STALL + 12'(4 * T_NET), stall_before);
+    record_start();
+    at = cycle + 4;
+    latency = longint'(latency_at(T_APP, at));
+    for (int k = 0; k < 60; k++) send(T_APP, a, at + latency * longint'(k));
+    for (int k = 0; k < waiting_events; k++) send(T_NET, b, at + 20 + longint'(k));
+
+    // the stall or the wait ends when B's first event issues
+    wait_accepted(T_NET, accepted[T_NET] + longint'(waiting_events), last);
+    bound = (waiting_events > 2) ? DRAIN_BOUND + MISS_PATH + GRANT_TO_ISSUE
+                                 : longint'(age_limit) + DRAIN_BOUND + MISS_PATH;
+    wait_issue(T_NET, b, last, bound + 100, seen);
+    if (seen > last) $display("%s: first waiting event issued %0d cycles after the last transfer", label, seen - last);
+    if (seen > last && seen - last > bound)
+      fail($sformatf("%s: waiting flow issued %0d cycles after its last transfer, bound %0d", label, seen - last, bound));
+    drain();
+    record_check(label);
+
+    counter_read(ADDR_STALL + 12'(4 * T_NET), stall_after);
+    counter_read(ADDR_MISSES, misses_after);
+    stall_rise = stall_after - stall_before;
+    $display("%s: STALL[net] %0d, MISSES %0d", label, stall_rise, misses_after - misses_before);
+    if (waiting_events > 2 && (stall_rise == 0 || longint'(stall_rise) > DRAIN_BOUND))
+      fail($sformatf("%s: STALL[net] rose by %0d, expected 1 to %0d", label, stall_rise, DRAIN_BOUND));
+    if (waiting_events <= 2 && stall_rise != 0)
+      fail($sformatf("%s: STALL[net] rose by %0d with no full flow", label, stall_rise));
+    if (misses_after - misses_before < 32'(waiting_events + 1))
+      fail($sformatf("%s: MISSES rose by %0d, so none of A's held events took the miss path", label,
+                     misses_after - misses_before));
   endtask
 
   task automatic test_drain();
@@ -1255,6 +1734,13 @@ module evs_tb;
                        value[15:0], cycle - third, s));
       drain();
     end
+    check_counters();
+    check_settled();
+
+    // directed tests from the protocol models
+    drain_behind_busy(3, 0);
+    drain_behind_busy(1, 16);
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_0100);
     check_counters();
     check_settled();
   endtask
