@@ -68,3 +68,387 @@ $(eval $(call layout_stage,place,floorplan,flow/regions.tcl flow/spares.tcl flow
 
 $(FLOW)/%.png: $(FLOW)/%/evs.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/$*/evs.def IMAGE_OUT=$@ openroad -exit flow/image.tcl > $(FLOW)/$*/image.log 2>&1
+
+# Continuous integration
+
+include tools/equiv.mk
+include tools/sim.mk
+-include checks/checks.mk
+
+EQUIV := build/equiv
+EQUIV_CHECK := $(EQUIV)/check
+EQUIV_SELFTEST := $(EQUIV)/selftest
+CI_BUILD := build/ci
+CI_THREADS := 4
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+
+.PHONY: ci equiv equiv-selftest place-checks place-checks-selftest
+
+# Steps in order; the first failure stops CI. Coverage runs since RTL freeze.
+ci:
+	@mkdir -p $(CI_BUILD)
+	@rm -f $(CI_BUILD)/times.txt
+	$(call ci_step,signoff,signoff run signoff/evs.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff -j $(CI_THREADS))
+	$(call ci_step,place,$(MAKE) --no-print-directory place)
+	$(call ci_step,place-checks,$(MAKE) --no-print-directory place-checks)
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,early,signoff run signoff/evs.toml --early $(FLOW)/place/evs.def --out $(CI_BUILD)/early -j $(CI_THREADS))
+	$(call ci_step,check-floorplan,test -f checks/checks.mk && $(MAKE) --no-print-directory check-floorplan)
+	@cat $(CI_BUILD)/times.txt
+	@echo "ci: $$(wc -l < $(CI_BUILD)/times.txt) passed, 0 failed"
+
+# ci_step NAME, COMMAND
+define ci_step
+	@echo "ci: $(1)"; start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1): $$seconds s, exit $$status" >> $(CI_BUILD)/times.txt; \
+	  echo "ci: $(1) took $$seconds s, exit $$status"; exit $$status
+endef
+
+# Placed netlist
+
+# Tap cells have no timing view and no signal pins, so they are left out.
+$(EQUIV)/placed.v: $(FLOW)/place/evs.odb
+	mkdir -p $(@D)
+	echo 'read_db $<; write_verilog -remove_cells TAPCELL_ASAP7_75t_R $@' > $(@D)/write_netlist.tcl
+	$(CI_LAYOUT_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -5 $(@D)/write_netlist.log; exit 1; }
+
+# Equivalence
+
+$(EQUIV_CHECK)/in/ref.v: $(RTL) design.json tools/equiv.mk
+	mkdir -p $(@D)
+	@echo "reference: $@"
+	@$(EQUIV_REFERENCE) -o $@ --findings $(@D)/ref.findings $(RTL) > $(EQUIV_CHECK)/reference.log 2>&1 || { tail -5 $(EQUIV_CHECK)/reference.log; exit 1; }
+
+$(EQUIV_CHECK)/in/net.v: $(EQUIV)/placed.v tools/equiv/remove_outputs.py
+	mkdir -p $(@D)
+	python3 tools/equiv/remove_outputs.py $< $@ $(addprefix --port ,$(EQUIV_REMOVED_OUTPUTS))
+
+$(EQUIV_CHECK)/job.yaml: tools/equiv/job.yaml tools/equiv.mk design.json
+	mkdir -p $(@D)
+	@echo "job: $@"
+	@$(call equiv_job,$@)
+
+# The synthesis stages guide the search.
+equiv: $(EQUIV_CHECK)/in/ref.v $(EQUIV_CHECK)/in/net.v $(EQUIV_CHECK)/job.yaml $(FLOW)/synth/evs.v
+	rm -rf $(EQUIV_CHECK)/in/stages
+	cp -r $(FLOW)/synth/stages $(EQUIV_CHECK)/in/stages
+	@$(call equiv_run,$(EQUIV_CHECK))
+
+# The same check must find one gate of the placed netlist changed.
+equiv-selftest: $(EQUIV_CHECK)/in/ref.v $(EQUIV)/placed.v $(EQUIV_CHECK)/job.yaml $(FLOW)/synth/evs.v
+	rm -rf $(EQUIV_SELFTEST)
+	mkdir -p $(EQUIV_SELFTEST)/in
+	cp $(EQUIV_CHECK)/in/ref.v $(EQUIV_CHECK)/in/ref.v.boxes $(EQUIV_SELFTEST)/in/
+	cp $(EQUIV_CHECK)/job.yaml $(EQUIV_SELFTEST)/
+	cp -r $(FLOW)/synth/stages $(EQUIV_SELFTEST)/in/stages
+	python3 tests/cases/equiv/swap_gate.py $(EQUIV)/placed.v $(EQUIV_SELFTEST)/swapped.v
+	python3 tools/equiv/remove_outputs.py $(EQUIV_SELFTEST)/swapped.v $(EQUIV_SELFTEST)/in/net.v $(addprefix --port ,$(EQUIV_REMOVED_OUTPUTS))
+	@$(call equiv_run,$(EQUIV_SELFTEST)); status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "equiv-selftest: PASS, the changed gate is found"; \
+	  else echo "equiv-selftest: FAIL, exit $$status where a difference (1) was due"; exit 1; fi
+
+# Place checks
+
+# The placed database is held, in each mode, to what the flow through global
+# placement must give: every endpoint timed, no constraint that matches
+# nothing, legal macros and cells, and every supply pin on its net. The script
+# of the layout session stands here, beside its recipe.
+define place_check_script
+source flow/setup.tcl
+set_thread_count $::env(CHECK_THREADS)
+set block [ord::get_db_block]
+set out $::env(CHECK_OUT)
+set report [open $out/place_checks.rpt w]
+
+# Unconstrained endpoints
+
+# check_setup also lists endpoints that have a maximum delay and no hold
+# check, such as the reset synchronizers' first stages. Those are timed.
+check_setup -unconstrained_endpoints -verbose > $out/check_setup.rpt
+set unconstrained {}
+set max_delay_only {}
+set file [open $out/check_setup.rpt]
+foreach line [split [read $file] \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {$endpoint ne "" && [llength [find_timing_paths -to $endpoint -path_delay max]]} {
+    lappend max_delay_only $name
+  } else {
+    lappend unconstrained $name
+  }
+}
+close $file
+puts $report "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 9]"
+puts $report "note: [llength $max_delay_only] endpoints timed by a maximum delay alone [lrange $max_delay_only 0 9]"
+
+# Macros
+
+# Each is placed, inside the die, on the manufacturing grid, and over no
+# other instance.
+proc overlap {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+set tech [ord::get_db_tech]
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set die [$block getDieArea]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set illegal {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set faults {}
+  if {![$macro isPlaced]} {
+    lappend faults "not placed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend faults "outside the die"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid || [$box xMax] % $grid || [$box yMax] % $grid} {
+    lappend faults "off the grid"
+  }
+  foreach other [concat $macros $cells] {
+    if {$other ne $macro && [$other isPlaced] && [overlap $box [$other getBBox]]} {
+      lappend faults "over [$other getName]"
+      break
+    }
+  }
+  if {[llength $faults]} {
+    lappend illegal "[$macro getName] ([join $faults {, }])"
+  }
+}
+puts $report "illegal macros: [llength $illegal] [join $illegal {; }]"
+puts $report "note: [llength $macros] macros"
+
+# Cells
+
+file delete $out/check_placement.rpt
+if {[catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]} {
+  puts $report "placement faults: 1 $message"
+} else {
+  puts $report "placement faults: 0"
+}
+
+# Supply
+
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts $report "unconnected supply pins: [llength $loose] [lrange $loose 0 9]"
+set broken {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  if {[catch {check_power_grid -net [$net getName] -error_file $out/[$net getName].grid.rpt}]} {
+    lappend broken [$net getName]
+  }
+}
+puts $report "unconnected supply nets: [llength $broken] $broken"
+close $report
+endef
+
+PLACE_CHECKS ?= $(CI_BUILD)/place
+PLACE_CHECK_DB ?= $(FLOW)/place/evs.odb
+PLACE_CHECK_SDC_FUNC ?= $(SDC_FUNC)
+PLACE_CHECK_SDC_SHIFT ?= $(SDC_SHIFT)
+PLACE_STAGE_LOGS := $(FLOW)/floorplan/floorplan.log $(FLOW)/place/place.log
+
+# The stages read the functional SDC, so their logs count in that mode. Every
+# figure but the notes must be 0, and all six must be there.
+place-checks: private export PLACE_CHECK_TCL := $(value place_check_script)
+place-checks: $(PLACE_CHECK_DB)
+	@mkdir -p $(PLACE_CHECKS)
+	@printf '%s\n' "$$PLACE_CHECK_TCL" > $(PLACE_CHECKS)/checks.tcl
+	@status=0; \
+	for mode in func shift; do \
+	  out=$(PLACE_CHECKS)/$$mode; \
+	  mkdir -p $$out; \
+	  rm -f $$out/place_checks.rpt; \
+	  if [ $$mode = func ]; then sdc=$(PLACE_CHECK_SDC_FUNC); logs="$(PLACE_STAGE_LOGS)"; else sdc=$(PLACE_CHECK_SDC_SHIFT); logs=; fi; \
+	  CHECK_OUT=$$out CHECK_THREADS=$(CI_THREADS) SDC_FUNC=$$sdc FLOW_IN=$(PLACE_CHECK_DB) \
+	    $(CI_LAYOUT_RUN) $(PLACE_CHECKS)/checks.tcl > $$out/checks.log 2>&1 || tail -5 $$out/checks.log; \
+	  echo "unmatched constraints: $$(cat $$out/checks.log $$logs | grep -Ec '$(CI_UNMATCHED_CONSTRAINT)')" >> $$out/place_checks.rpt; \
+	  awk -v mode=$$mode ' \
+	    { sub(/ +$$/, "") } \
+	    /^note: / { print "place-checks " mode ": " $$0; next } \
+	    /^[a-z ]+: [0-9]+/ { split($$0, part, ": "); count = part[2] + 0; items++; if (count) failed++; \
+	      print "place-checks " mode ": " $$0 (count ? "  FAIL" : "  PASS") } \
+	    END { if (items != 6) print "place-checks " mode ": " items + 0 " of 6 figures  FAIL"; exit items != 6 || failed }' \
+	    $$out/place_checks.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Each place check must fail on a bad input made from the placed database or
+# the functional SDC.
+PLACE_SELFTEST := $(CI_BUILD)/selftest
+
+# place_expect_failure NAME, ITEM, MAKE VARIABLES
+define place_expect_failure
+	@$(MAKE) --no-print-directory place-checks PLACE_CHECKS=$(PLACE_SELFTEST)/$(1) $(3) > $(PLACE_SELFTEST)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^place-checks func: $(2): [1-9].*FAIL$$' $(PLACE_SELFTEST)/$(1).log; then \
+	    echo "place-checks-selftest: $(1) fails on $(2)"; \
+	  else \
+	    tail -20 $(PLACE_SELFTEST)/$(1).log; echo "place-checks-selftest: $(1) did not fail on $(2)  FAIL"; exit 1; \
+	  fi
+endef
+
+place-checks-selftest: $(FLOW)/place/evs.odb
+	@rm -rf $(PLACE_SELFTEST)
+	@mkdir -p $(PLACE_SELFTEST)
+	sed '/set_output_delay.*register_outputs/d' $(SDC_FUNC) > $(PLACE_SELFTEST)/open_outputs.sdc
+	! cmp -s $(SDC_FUNC) $(PLACE_SELFTEST)/open_outputs.sdc
+	$(call place_expect_failure,open_outputs,unconstrained endpoints,PLACE_CHECK_SDC_FUNC=$(PLACE_SELFTEST)/open_outputs.sdc)
+	{ cat $(SDC_FUNC); echo 'set_false_path -to [get_pins u_regs/no_such_pin]'; } > $(PLACE_SELFTEST)/unmatched.sdc
+	$(call place_expect_failure,unmatched,unmatched constraints,PLACE_CHECK_SDC_FUNC=$(PLACE_SELFTEST)/unmatched.sdc)
+	BREAK=macro_overlap BREAK_IN=$< BREAK_OUT=$(PLACE_SELFTEST)/macro_overlap.odb \
+	  $(CI_LAYOUT_RUN) tests/cases/ci/break_placement.tcl > $(PLACE_SELFTEST)/macro_overlap.odb.log 2>&1
+	$(call place_expect_failure,macro_overlap,illegal macros,PLACE_CHECK_DB=$(PLACE_SELFTEST)/macro_overlap.odb)
+	BREAK=loose_supply BREAK_IN=$< BREAK_OUT=$(PLACE_SELFTEST)/loose_supply.odb \
+	  $(CI_LAYOUT_RUN) tests/cases/ci/break_placement.tcl > $(PLACE_SELFTEST)/loose_supply.odb.log 2>&1
+	$(call place_expect_failure,loose_supply,unconnected supply pins,PLACE_CHECK_DB=$(PLACE_SELFTEST)/loose_supply.odb)
+	@echo "place-checks-selftest: PASS, each of four bad inputs fails on its item"
+
+# Layout after placement
+
+.PHONY: cts grt route eco final gds views pictures
+
+all: views layout-images
+
+cts: $(FLOW)/cts/evs.odb
+grt: $(FLOW)/grt/evs.odb
+route: $(FLOW)/route/evs.odb
+eco: $(FLOW)/eco/evs.odb
+final: $(FLOW)/final/evs.odb
+gds: $(FLOW)/final/evs.gds
+views: $(FLOW)/views/evs_slow.lib
+
+POST_PLACE_COMMON := flow/modes.tcl $(SDC_SHIFT)
+
+$(eval $(call layout_stage,cts,place,flow/clock_tree.tcl flow/clock_reports.tcl $(POST_PLACE_COMMON),place/evs.odb))
+$(eval $(call layout_stage,grt,cts,$(POST_PLACE_COMMON),cts/evs.odb))
+$(eval $(call layout_stage,route,grt,$(POST_PLACE_COMMON),grt/evs.odb))
+$(eval $(call layout_stage,eco,route,$(POST_PLACE_COMMON),route/evs.odb))
+$(eval $(call layout_stage,final,eco,flow/final_reports.tcl flow/clock_reports.tcl $(POST_PLACE_COMMON),eco/evs.odb))
+
+# GDS
+
+# KLayout streams the routed DEF through the platform's layer map and merges
+# the kit's drawn cells. The SRAM macros have no drawing and stay empty.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(STAMPS)/gds.sum: $(STAMPS)/final.sum FORCE
+	$(call stamp,$(STAMPS)/final.sum flow/gds.py)
+
+$(FLOW)/final/evs.gds: $(STAMPS)/gds.sum $(FLOW)/final/evs.odb
+	klayout -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(FLOW)/final/evs.def -rd out_file=$@ -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
+	  -rd black_boxes='fake(ram|regfile)_.*' > $(FLOW)/final/gds.log 2>&1 || { tail -5 $(FLOW)/final/gds.log; exit 1; }
+	tail -1 $(FLOW)/final/gds.log
+
+# Hand-off views
+
+# Each corner's timing model comes from a session of its own, on constraints
+# without the driving cells, which the model would count into every arc.
+$(STAMPS)/views.sum: $(STAMPS)/gds.sum FORCE
+	$(call stamp,$(STAMPS)/gds.sum flow/views.tcl $(SDC_FUNC))
+
+$(FLOW)/views/evs_slow.lib: $(STAMPS)/views.sum $(FLOW)/final/evs.gds
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(@D)/evs_views.sdc
+	for corner in fast slow; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(@D)/evs_views.sdc VIEW_SPEF=$(FLOW)/final/evs.spef FLOW_IN=$(FLOW)/final/evs.odb FLOW_OUT=$(@D) \
+	    $(LAYOUT_RUN) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW)/final/evs.v $(FLOW)/final/evs.spef $(FLOW)/final/evs.gds $(@D)/
+	cp $(FLOW)/final/evs_func.sdc $(@D)/evs.sdc
+	cp $(FLOW)/final/evs_shift.sdc $(@D)/evs_shift.sdc
+	ls $(@D)
+
+# Pictures
+
+# The layout from the final DEF and the congestion map from a fresh global
+# route of the globally routed stage's DEF. The pictures in doc/ are copies.
+LAYOUT_IMAGES := $(FLOW)/images/layout.png $(FLOW)/images/congestion.png
+
+.PHONY: layout-images
+layout-images: $(LAYOUT_IMAGES)
+
+$(FLOW)/images/layout.png: $(STAMPS)/final.sum $(FLOW)/final/evs.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/final/evs.def IMAGE_OUT=$@ IMAGE_WIDTH=150 \
+	  openroad -exit flow/image.tcl > $(@D)/layout.log 2>&1 || { tail -5 $(@D)/layout.log; exit 1; }
+
+$(FLOW)/images/congestion.png: $(STAMPS)/grt.sum $(FLOW)/grt/evs.odb flow/congestion.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/grt/evs.def IMAGE_OUT=$@ IMAGE_WIDTH=160 \
+	  openroad -exit flow/congestion.tcl > $(@D)/congestion.log 2>&1 || { tail -5 $(@D)/congestion.log; exit 1; }
+
+pictures: $(LAYOUT_IMAGES)
+	cp $(FLOW)/images/layout.png doc/layout.png
+	cp $(FLOW)/images/congestion.png doc/congestion.png
+
+# Self-test of the layout stages' own checks
+
+# Each check must stop its stage on a bad input: DRC markers in the final
+# stage, timing short of the start of detailed routing, a cell without a
+# drawing in the GDS merge.
+LAYOUT_SELFTEST := build/flow/selftest
+
+# layout_expect_failure NAME, MESSAGE, COMMAND
+define layout_expect_failure
+	@if $(3) > $(LAYOUT_SELFTEST)/$(1).log 2>&1; then \
+	  echo "layout-checks-selftest: $(1) passed a bad input  FAIL"; exit 1; \
+	elif grep -q '$(2)' $(LAYOUT_SELFTEST)/$(1).log; then \
+	  echo "layout-checks-selftest: $(1) stopped on $(2)"; \
+	else \
+	  tail -5 $(LAYOUT_SELFTEST)/$(1).log; echo "layout-checks-selftest: $(1) failed for another reason  FAIL"; exit 1; \
+	fi
+endef
+
+.PHONY: layout-checks-selftest
+layout-checks-selftest: $(FLOW)/eco/evs.odb $(FLOW)/cts/evs.odb $(FLOW)/final/evs.gds
+	rm -rf $(LAYOUT_SELFTEST)
+	mkdir -p $(LAYOUT_SELFTEST)/final $(LAYOUT_SELFTEST)/grt
+	BREAK_IN=$(FLOW)/eco/evs.odb BREAK_OUT=$(LAYOUT_SELFTEST)/moved_cell.odb \
+	  $(LAYOUT_RUN) tests/cases/layout/break_route.tcl > $(LAYOUT_SELFTEST)/moved_cell.odb.log 2>&1
+	$(call layout_expect_failure,final,DRC markers,FLOW_IN=$(LAYOUT_SELFTEST)/moved_cell.odb FLOW_OUT=$(LAYOUT_SELFTEST)/final $(LAYOUT_RUN) flow/final.tcl)
+	$(call layout_expect_failure,grt,short of,GRT_LEAST_SETUP=1000 FLOW_IN=$(FLOW)/cts/evs.odb FLOW_OUT=$(LAYOUT_SELFTEST)/grt $(LAYOUT_RUN) flow/grt.tcl)
+	$(call layout_expect_failure,gds,no layout for,klayout -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(FLOW)/final/evs.def -rd out_file=$(LAYOUT_SELFTEST)/evs.gds -rd lefs="$(KIT_LEFS)" \
+	  -rd cells="$(filter-out %_SL_220121a.gds,$(KIT_GDS))" -rd black_boxes='fake(ram|regfile)_.*')
+	@echo "layout-checks-selftest: PASS, each of three bad inputs stops its check"
+
+# Storage protocol models, outside CI
+
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# Full sign-off
+
+# Every result from the committed files, the sign-off command on the routed
+# layout, and the project's own checks with their self-tests.
+.PHONY: signoff
+signoff: all
+	signoff run signoff/evs.toml
+	$(MAKE) --no-print-directory checks checks-selftest

@@ -896,6 +896,9 @@ the counts macro in the gap.
 
 The outline is fixed at RTL freeze. Until then the floorplan recomputes it from each
 netlist, and from then on a netlist change moves the utilization, not the outline.
+The RTL is frozen at ``SLOTS`` = 32 (the choice is recorded in the run record on the
+slot count). The frozen RTL gives a die and core of 78.624 x 393.120 um, 30,908.7 um2,
+at 46.9% starting utilization.
 
 Macros and logic
 ~~~~~~~~~~~~~~~~

@@ -12,3 +12,27 @@ export SPARE_SHARE = 2
 # placement
 export PLACE_DENSITY = 0.50
 export PLACE_SEED = 1
+
+# clock tree: skew bound and register clock slew at the slow corner (ps),
+# repair margins against the tree (ps)
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 60
+export CTS_SETUP_MARGIN = 10
+export CTS_HOLD_MARGIN = 10
+
+# global route: capacity kept back on M2 to M7, repair margins (ps, and
+# percent of the slew limit), and the least slack (ps) with which detailed
+# routing may start
+export GRT_ADJUSTMENT = 0.10
+export GRT_SETUP_MARGIN = 5
+export GRT_HOLD_MARGIN = 8
+export GRT_SLEW_MARGIN = 10
+export GRT_LEAST_SETUP = -20
+export GRT_LEAST_HOLD = -5
+
+# routed ECO: setup and hold slack to reach on extracted parasitics (ps),
+# slew and capacitance limits kept in hand (percent); sign-off read the scan
+# enable's tree up to a quarter slower than the flow's own extraction
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 30

@@ -68,6 +68,14 @@ proc backlog_place {inst} {
   list $type $bank
 }
 
+# Macro pins are on M4, whose tracks lie 0.048 um apart from 0.012 um. Both
+# macros have their pins 0.012 um above a multiple of that pitch, so each
+# macro stands on a multiple of 0.048 um in y, or the router finds no way into
+# its pins (seen as DRT-0073 on every macro pin).
+proc on_track {y} {
+  format %.3f [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+}
+
 set ram_height 42.0
 set ram_width 16.72
 set ram_gap 0.54
@@ -91,7 +99,7 @@ foreach inst $rams {
   } else {
     set y [expr {$half_column - $ram_height - $step}]
   }
-  place_macro -macro_name [$inst getName] -location "0 $y" -orientation MY -exact
+  place_macro -macro_name [$inst getName] -location "0 [on_track $y]" -orientation MY -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -112,7 +120,7 @@ if {$pins_high - $gap_low < 16.0} {
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    place_macro -macro_name [$inst getName] -location "0 $counts_y" -orientation MY -exact
+    place_macro -macro_name [$inst getName] -location "0 [on_track $counts_y]" -orientation MY -exact
     $inst setPlacementStatus FIRM
   }
 }

@@ -10,7 +10,8 @@ read_lef $kit/lef/fakeregfile_64x64.lef
 read_def $::env(IMAGE_DEF)
 
 # The supply mesh above the cells would hide them, so supply nets are left out.
-save_image -width 600 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 600}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_OUT)

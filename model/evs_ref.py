@@ -50,7 +50,7 @@ class Scheduler:
         self.issues = []
         self.counters = collections.Counter()
 
-    # helpers
+    # small functions
     def slot(self, flow):
         return flow % self.slots
 

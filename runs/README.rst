@@ -19,14 +19,26 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 6      placement     +54.3  0    -50.5  0         \-     8,700      `place-west-gap.rst`_
 7      placement     +49.8  0    -50.3  0         \-     8,864      `place-west-gap.rst`_
 8      placement     +77.5  0    -50.6  0         \-     8,923      `place-supply.rst`_
+9      clock tree    +37.4  0    -302   \-        \-     \-         `cts-ctl-clock.rst`_
+10     global route  +72.5  0    +10.1  0         \-     \-         `route-macro-tracks.rst`_
+11     final         +24.2  0    +7.6   0         0      9,619      `signoff-first.rst`_
+12     final         +44.9  0    +9.9   0         0      9,552      `signoff-first.rst`_
+13     final         +40.9  0    +10.8  0         0      9,628      `signoff-first.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
 it, runs 4 to 6 a netlist of 49,309 cells and 12,170 flops, and run 7 the
 committed RTL's netlist of 50,759 cells and 12,300 flops with the flow of run
-6, as does run 8 with the supply fixes. No run has gone past placement yet, so
-no DRC count exists.
+6, as does run 8 with the supply fixes. From run 9 on, hold is the worst of both modes
+at the fast corner: before repair in run 9, and after repair in the others.
+Runs 11 to 13 give the slack on extracted parasitics after detailed routing,
+the router's violations and the standard-cell area after fill (fill and taps
+not counted). Run 9 stopped at the clock tree, and run 10 at the start of
+detailed routing.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
 .. _place-supply.rst: place-supply.rst
+.. _cts-ctl-clock.rst: cts-ctl-clock.rst
+.. _route-macro-tracks.rst: route-macro-tracks.rst
+.. _signoff-first.rst: signoff-first.rst

@@ -1,0 +1,56 @@
+# Clock tree structure for the 5:1 strip, with both clocks entering at the
+# south edge
+
+# clk
+
+# The clk tree runs a spine from the south pin to the middle of the strip and
+# splits there, so that both ends are the same distance from the split. The
+# spine's buffers stand an eighth of the strip apart, and a leaf cluster spans
+# at most 20 um, about a quarter of the logic's width, so that no leaf wire
+# crosses the central band.
+set spine_step [expr {round($core_height / 8.0)}]
+set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The hook gives the tool's own bounds on skew and register clock slew.
+set ::cts_options {}
+flow_hook clock_tree
+clock_tree_synthesis -distance_between_buffers $spine_step -sink_clustering_max_diameter 20 {*}$::cts_options
+
+# ctl_clk
+
+# The ctl_clk registers stand at the south end, so their own tree is short.
+# The two clocks are timed as one source, and a ctl_clk tree that ends 270 ps
+# before the clk tree asks for that much hold delay on every crossing. A chain
+# of buffers at the ctl_clk pin matches the two insertion delays at the slow
+# corner, to within half a buffer.
+proc mean_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+estimate_parasitics -placement
+set clk_latency [mean_latency clk]
+set ctl_latency [mean_latency ctl_clk]
+set ctl_pin_box [[lindex [[$block findBTerm ctl_clk] getBPins] 0] getBBox]
+set chain_x [expr {([$ctl_pin_box xMin] + [$ctl_pin_box xMax]) / 2.0 / $dbu}]
+set chain_y 1.0
+set chain 0
+set step 0.0
+while {$clk_latency - $ctl_latency > $step / 2.0 && $chain < 24} {
+  set before $ctl_latency
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net ctl_clk -location [list $chain_x $chain_y] \
+    -buffer_name ctl_clk_match_$chain -net_name ctl_clk_match_$chain
+  incr chain
+  set chain_y [expr {$chain_y + 0.54}]
+  estimate_parasitics -placement
+  set ctl_latency [mean_latency ctl_clk]
+  set step [expr {$ctl_latency - $before}]
+}
+puts "cts: mean insertion at the slow corner, clk [format %.1f $clk_latency] ps, ctl_clk [format %.1f $ctl_latency] ps after $chain matching buffers"

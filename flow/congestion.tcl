@@ -1,0 +1,28 @@
+# Congestion map of a placed layout, from its DEF: a fresh global route over
+# the flow's layers, drawn as a heat map
+
+set kit $::env(PLATFORM_DIR)
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $kit/lef/fakeram_256x64.lef
+read_lef $kit/lef/fakeregfile_64x64.lef
+read_def $::env(IMAGE_DEF)
+
+# The heat map takes its data only from a route made after the viewer has
+# started, so a first small picture starts it.
+save_image -width 50 $::env(IMAGE_OUT)
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+global_route -allow_congestion
+gui::set_heatmap Routing rebuild
+
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {{Heat Maps/Routing Congestion} true} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(IMAGE_OUT)

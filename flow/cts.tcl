@@ -1,0 +1,156 @@
+# Clock trees, then setup and hold repair against them in both modes
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir modes.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+
+# Clock wires
+
+# Clock nets route from M4 up, with their trunks on M5 and M7, so their wires
+# are priced as M5 and not at the platform's default, which is more than twice
+# as resistive.
+set_wire_rc -clock -layer M5
+
+# Macro clock pins
+
+# The tree builder would put the nine macros on a branch of their own and
+# clock them well before the registers beside them. Their clock pins come off
+# the tree here and are hung on it beside their own registers afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isInputSignal] == 0} continue
+    if {[$net getName] in {clk ctl_clk}} {
+      lappend macro_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+
+# Trees
+
+source [file join $flow_dir clock_tree.tcl]
+
+# Macros on the register tree
+
+# Each macro clock pin hangs on the tree beside the nearest register of its
+# own unit (the backlog controller or the counts wrapper), which stands within
+# a few microns of the pin. A macro clock pin (25 fF) loads a net like forty
+# registers, and on the register's own leaf net it slowed the clock edge of
+# its thirty neighbours to 100 ps. So it gets a buffer of its own, of the leaf
+# buffer's cell and driven from the leaf buffer's input, and comes at the
+# registers' depth of the tree.
+proc nearest_register_clock {iterm} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set parts [split [$inst getName] .]
+  set unit "[join [lrange $parts 0 end-2] .]."
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach candidate [$block getInsts] {
+    if {[string first $unit [$candidate getName]] != 0} continue
+    set clock_pin [$candidate findITerm CLK]
+    if {$clock_pin eq "NULL" || ![string match SDF* [[$candidate getMaster] getName]]} continue
+    lassign [$clock_pin getAvgXY] found cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$clock_pin getNet]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register of [string trimright $unit .] near [$inst getName]"
+  }
+  return $best
+}
+
+set index 0
+foreach pair $macro_pins {
+  lassign $pair iterm clock_name
+  set leaf [nearest_register_clock $iterm]
+  set leaf_buffer ""
+  foreach candidate [$leaf getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf_buffer [$candidate getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "cts: the leaf net [$leaf getName] has no buffer to copy for [[$iterm getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {int($x) + 2 * $dbu}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf getName], by [$buffer getName]"
+  incr index
+}
+
+# Small gated clocks
+
+# The builder may leave a gate with ten registers or fewer driving them
+# straight, which breaks the clock slew limit at sign-off. Each such gate gets
+# one buffer.
+set small_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+    incr sinks
+  }
+  if {!$buffered && $sinks > 0 && $sinks <= 10} {
+    set location [lmap value [$inst getLocation] { expr {double($value) / $dbu} }]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location $location \
+      -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
+    incr small_gates
+  }
+}
+puts "cts: $small_gates small gated clocks buffered"
+
+# Constraints against the tree
+
+# Port delays count from the mean arrival at the registers, which exists only
+# now, so both SDCs are read again.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
+estimate_parasitics -placement
+
+# Repair
+
+# Setup binds in func at the slow corner, hold at the fast corner in both
+# modes.
+repair_design_with_scan_enable
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+
+detailed_placement
+check_placement
+
+global_connect
+
+flow_hook cts
+
+write_db $::env(FLOW_OUT)/evs.odb
+write_def $::env(FLOW_OUT)/evs.def
+
+estimate_parasitics -placement
+source [file join $flow_dir clock_reports.tcl]

@@ -1,0 +1,41 @@
+# Hand-off views of one corner: the timing model, and at the slow corner the
+# abstract LEF. Each corner is written in a session of its own, because with
+# both loaded the fast model takes the slow clock-to-output times.
+
+set_thread_count 8
+set kit $::env(PLATFORM_DIR)
+set corner $::env(VIEW_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+set out $::env(FLOW_OUT)
+
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $kit/lef/fakeram_256x64.lef
+read_lef $kit/lef/fakeregfile_64x64.lef
+
+foreach vt {RVT LVT SLVT} {
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
+
+read_db $::env(FLOW_IN)
+
+# The SDC has no set_driving_cell lines: a driving cell would be counted into
+# every arc of the model, which then reads hold at the top about 25 ps too
+# optimistic.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+
+write_timing_model -library_name evs_$corner -cell_name evs $out/evs_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/evs.lef
+}
