@@ -93,6 +93,10 @@ or moved.
 its row from a run with ``--record``, as run 12's and run 13's sign-offs
 were.
 
+Run 13's full sign-off passed every check (``SIGNOFF PASS``, 28 passed, the
+rest not applicable), with setup +61.7 ps at the slow corner, hold +10.4 ps
+at the fast corner and a static drop of 1.25% on VDD and 0.84% on VSS.
+
 =====================================  =========  =========  =========
 figure                                 run 11     run 12     run 13
 =====================================  =========  =========  =========
@@ -103,11 +107,11 @@ sign-off setup slack (ps)              +34.8      +59.1      +61.7
 sign-off hold slack (ps)               +4.6       +9.4       +10.4
 sign-off VDD drop                      3.07%      2.23%      1.25%
 sign-off VSS drop                      2.28%      1.60%      0.84%
-sign-off clock slew, typical (ps)      102.6      44.6       RUN13_SLEW
+sign-off clock slew, typical (ps)      102.6      44.6       42.7
 sign-off slew violations               4          10         0
-sign-off clock skew (ps)               43.0       33.0       RUN13_SKEW
-sign-off port skew (ps)                24.5       12.5       RUN13_PORT
+sign-off clock skew (ps)               43.0       33.0       35.0
+sign-off port skew (ps)                24.5       12.5       12.9
 power, workload (mW)                   66.4       66.3       66.4
-failed checks                          5 and      ir,        RUN13_FAILED
+failed checks                          5 and      ir,        none
                                        record     electrical
 =====================================  =========  =========  =========
