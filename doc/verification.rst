@@ -68,8 +68,9 @@ until taken). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watc
      - random traffic, enables and latencies, seeds 1 to 3
      -
 
-The figures are from ``signoff run signoff/evs.toml`` on commit 4e91f55 (run folder
-``build/signoff-full``). All twelve runs take about 2 s in the simulator together. The
+The figures are from the full sign-off of run 13 (``signoff run signoff/evs.toml`` on
+the files of commit 427b96f), whose gate simulation also ran every run on the
+synthesized and the routed netlist. All twelve runs take about 2 s in the simulator together. The
 bench also passes in the four-state simulator. Its runs are not cycle for cycle the same
 as in Verilator (the swap run counts 294 swaps there against 285), because the two
 simulators draw random traffic differently.
@@ -138,7 +139,8 @@ counterexample is a directed case in the runs named above.
 Own checks
 ----------
 
-``make checks`` runs the scripts in ``checks/`` on the routed design, and ``make
+``make checks`` runs the scripts in ``checks/`` on the routed design (the results below
+are from the layout of run 13), and ``make
 checks-selftest`` shows each of them failing on a bad input made from the good layout
 by ``tests/cases/checks/make_cases.py``.
 
@@ -156,7 +158,7 @@ by ``tests/cases/checks/make_cases.py``.
    * - ``check-utilization``
      - SLVT share, spare gate and flop area, distance of each spare kind to every core
        point
-     - pass: SLVT 0.9%, spares 0.64% and 0.49%, reach 18.9 and 19.5 um
+     - pass: SLVT 0.5%, spares 0.64% and 0.49%, reach 18.9 and 19.5 um
    * - ``check-scan``
      - 16 chains within one flop, lockup latch at the clock move, no chain ending on a
        synchronizer's first stage
@@ -164,7 +166,7 @@ by ``tests/cases/checks/make_cases.py``.
    * - ``check-clock``
      - skew and insertion per clock and corner against a budget of 62.5 ps skew (5% of
        the period) and 625 ps insertion
-     - fail: clk skew at the slow corner 70.3 ps
+     - pass: clk skew 61.7 ps and insertion 384 ps at the slow corner
    * - ``check-scan-shift``
      - a pattern shifted through all 16 chains of the final netlist
      - pass
