@@ -1,12 +1,15 @@
 // Access control of one 256x64 backlog macro, one per type and bank. It
 // serves one access per cycle, in the order miss-path write, enqueue write,
 // refill read, miss-path read, swap read, and keeps the macro's inputs and
-// its read data in registers beside it. Read data returns two cycles after
-// the grant, either to a head register or to the miss path's merge.
+// its read data in registers beside it. A swap read that has waited
+// SWAP_PATIENCE cycles moves up behind the miss-path write. Read data returns
+// two cycles after the grant, either to a head register or to the miss
+// path's merge.
 module evs_backlog
   import evs_pkg::*;
 #(
-  localparam int LOCAL_W = SLOT_W - 1
+  localparam int LOCAL_W = SLOT_W - 1,
+  localparam int SWAP_PATIENCE = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -59,6 +62,9 @@ module evs_backlog
   } read_kind_t;
 
   logic write_first;
+  logic swap_wait_done;
+  logic swap_first;
+  logic [2:0] swap_wait_q;
   logic grant_miss;
   logic any_grant;
   read_kind_t read_kind;
@@ -76,15 +82,31 @@ module evs_backlog
   logic [LOCAL_W-1:0] slot_macro_q;
   logic [FIELD_W-1:0] capture_q;
 
+  // swap read age
+  // Writes and refills can keep a macro busy in every cycle, and a slot stays
+  // locked until its swap read is served, so the read gets priority after
+  // SWAP_PATIENCE cycles of waiting. Only miss-path writes still pass it, and
+  // no new miss-path event enters meanwhile, so it waits a few cycles more.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !swap_valid || swap_grant) begin
+      swap_wait_q <= '0;
+    end else if (!swap_wait_done) begin
+      swap_wait_q <= swap_wait_q + 3'd1;
+    end
+  end
+
+  assign swap_wait_done = swap_wait_q == 3'(SWAP_PATIENCE - 1);
+  assign swap_first = swap_valid && swap_wait_done;
+
   // arbitration
   // The miss-path write always wins. An enqueue write wins over a refill
   // read unless the refill-first hook is driven high.
   assign write_first = write_miss || !refill_first;
-  assign write_grant = write_valid && (write_first || !refill_valid);
-  assign refill_grant = refill_valid && !(write_valid && write_first);
-  assign miss_read_ready = !refill_valid;
+  assign write_grant = write_valid && (write_miss || (!swap_first && (write_first || !refill_valid)));
+  assign refill_grant = refill_valid && !(write_valid && write_first) && !swap_first;
+  assign miss_read_ready = !refill_valid && !swap_first;
   assign grant_miss = miss_read && !refill_valid && !write_valid;
-  assign swap_grant = swap_valid && !write_valid && !refill_valid && !miss_read;
+  assign swap_grant = swap_valid && !write_miss && (swap_wait_done || (!write_valid && !refill_valid && !miss_read));
   assign any_grant = write_grant || refill_grant || grant_miss || swap_grant;
 
   always_comb begin

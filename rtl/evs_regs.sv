@@ -81,6 +81,7 @@ module evs_regs
   logic read_ready;
   logic read_handshake;
   logic read_pending;
+  logic status_pending;
   logic read_busy;
   logic [9:0] read_addr;
   logic [31:0] read_value;
@@ -223,6 +224,16 @@ module evs_regs
     end
   end
 
+  // A STATUS read has its own pending register, an ECO hook that gives the
+  // B-step's flag the cycle in which the read is captured.
+  always_ff @(posedge ctl_clk) begin
+    if (!ctl_rst_n) begin
+      status_pending <= 1'b0;
+    end else begin
+      status_pending <= read_handshake && s_axil_araddr[11:2] == ADDR_STATUS;
+    end
+  end
+
   assign s_axil_arready = read_ready;
   assign s_axil_rresp = 2'b00;
 
@@ -233,7 +244,7 @@ module evs_regs
       ADDR_CTRL: read_value = {28'd0, cfg_enable};
       ADDR_LATENCY: read_value = {16'd0, cfg_latency};
       ADDR_WAIT_LIMIT: read_value = {16'd0, cfg_wait_limit};
-      ADDR_STATUS: read_value = {status_reserved, 5'd0, status_waiting, 9'd0, status_sweep, status_resident};
+      ADDR_STATUS: read_value = {status_reserved && status_pending, 5'd0, status_waiting, 9'd0, status_sweep, status_resident};
       ADDR_MAX_WAIT: read_value = {16'd0, status_max_wait};
       ADDR_ACCEPTED + 10'd0: read_value = accepted[0];
       ADDR_ACCEPTED + 10'd1: read_value = accepted[1];
