@@ -7,6 +7,10 @@ export SDC_SHIFT = constraints/evs_shift.sdc
 # floorplan: cells with spares and taps, plus macros, over the core
 export CORE_UTILIZATION = 47
 export CORE_ASPECT = 5
+
+# outline frozen at RTL freeze (um)
+export CORE_WIDTH = 78.624
+export CORE_HEIGHT = 393.120
 export SPARE_SHARE = 2
 
 # placement

@@ -46,9 +46,18 @@ for {set pass 0} {$pass < 20} {incr pass} {
   if {$used / ($width * $height) <= $utilization} break
   incr k
 }
+puts "outline: cells [format %.1f $cell_area] um2, spares [format %.1f $spare_area], macros [format %.1f $macro_area], core [format %.3f $width] x [format %.3f $height] um"
+
+# The outline was frozen at RTL freeze, and a later netlist keeps it as long
+# as the utilization with the taps as placed stays at the target (checked
+# once the taps are in).
+if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
+  set width $::env(CORE_WIDTH)
+  set height $::env(CORE_HEIGHT)
+  puts "outline: frozen at $width x $height um"
+}
 set width [format %.3f $width]
 set height [format %.3f $height]
-puts "outline: cells [format %.1f $cell_area] um2, spares [format %.1f $spare_area], macros [format %.1f $macro_area], core $width x $height um"
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $kit/openRoad/make_tracks.tcl
@@ -153,7 +162,11 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {$width * $height}]
-puts "floorplan: core $width x $height um, $tap_count taps ([format %.1f $tap_total] um2), utilization with spares [format %.1f [expr {100.0 * ($cell_area + $spare_area + $tap_total + $macro_area) / $core_area}]]%"
+set start_share [expr {100.0 * ($cell_area + $spare_area + $tap_total + $macro_area) / $core_area}]
+puts "floorplan: core $width x $height um, $tap_count taps ([format %.1f $tap_total] um2), utilization with spares [format %.2f $start_share]%"
+if {$start_share > $::env(CORE_UTILIZATION)} {
+  error "floorplan: utilization [format %.2f $start_share]% is above $::env(CORE_UTILIZATION)% in the outline"
+}
 
 flow_hook floorplan
 
