@@ -221,6 +221,7 @@ module evs_tb;
   int offer_percent;
   bit seeded;
   int pool [$];
+  int rotation [TYPES][$];
   int field_serial;
   logic [31:0] field_key;
 
@@ -228,6 +229,7 @@ module evs_tb;
   localparam int TRAFFIC_RESIDENT = 1;
   localparam int TRAFFIC_MISS = 2;
   localparam int TRAFFIC_POOL = 3;
+  localparam int TRAFFIC_ROTATION = 4;
 
   // register port requests
   bit write_wanted;
@@ -482,6 +484,7 @@ module evs_tb;
     case (generator[t])
       TRAFFIC_RESIDENT: return (k + 8 * t) % SLOTS;
       TRAFFIC_MISS: return (37 * k + 128 * t) % FLOWS;
+      TRAFFIC_ROTATION: return rotation[t][k % rotation[t].size()];
       default: return pool[random_range(pool.size() - 1)];
     endcase
   endfunction
@@ -1492,6 +1495,207 @@ module evs_tb;
     record_check(label);
   endtask
 
+  // Every even slot but 8 holds a flow, and the network port offers each of
+  // them two events on consecutive edges, in turn and in every cycle. The
+  // second event of a pair is looked up no later than the first is granted,
+  // so it is written into position 1 and read back by a refill: one access
+  // of the network macro of bank 0 per cycle while the port takes an event
+  // in every cycle. Flow 40 is then brought into slot 8, of the same bank,
+  // by a fill (slot empty) or a swap (flow 8 resident and idle), and its
+  // application event waits in front of other flows' events. The arriving
+  // flow's row reads must not wait for the busy macro.
+  task automatic swap_behind_busy_macro(input bit occupied);
+    localparam int SLOT = 8;
+    localparam longint WINDOW = 600;
+    localparam longint BOUND = 64;
+
+    // The arriving flow's network event holds its port until it may enter
+    // the miss path, and that needs a cycle without a refill request.
+    localparam longint ENTRY = 24;
+
+    int arriving;
+    int busy [$];
+    int others [$];
+    longint start;
+    longint last;
+    longint net_transfer;
+    longint net_issue;
+    longint app_transfer;
+    longint app_issue;
+    longint previous;
+    longint longest_gap;
+    longint gap_from;
+    seen_event_t net_record [$];
+    int missed_transfers;
+    int unpaired;
+    int net_issues;
+    string label;
+
+    arriving = SLOT + SLOTS;
+    for (int s = 0; s < SLOTS; s += 2) if (s != SLOT) busy.push_back(s);
+    for (int s = 1; s < SLOTS; s += 2) others.push_back(s);
+    label = $sformatf("%s of slot %0d behind a busy network macro", occupied ? "swap" : "fill", SLOT);
+
+    // residents
+    empty_slots();
+    foreach (busy[i]) send(T_TMR, busy[i]);
+    foreach (others[i]) send(T_FBK, others[i]);
+    if (occupied) send(T_TMR, SLOT);
+    drain(6000);
+
+    // traffic
+    rotation[T_NET].delete();
+    foreach (busy[i]) begin
+      rotation[T_NET].push_back(busy[i]);
+      rotation[T_NET].push_back(busy[i]);
+    end
+    rotation[T_APP] = others;
+    offer_percent = 100;
+    generated[T_NET] = 0;
+    generated[T_APP] = 0;
+    generator[T_NET] = TRAFFIC_ROTATION;
+    generator[T_APP] = TRAFFIC_ROTATION;
+    cycles(100);
+
+    record_start();
+    start = cycle;
+    cycles(20);
+    send(T_NET, arriving);
+    cycles(10);
+    send(T_APP, arriving);
+    cycles(int'(WINDOW) - 30);
+    last = cycle;
+    recording = 1'b0;
+    stop_traffic();
+
+    net_transfer = transfer_edge(T_NET, arriving, 0);
+    net_issue = issue_edge(T_NET, arriving, 0);
+    app_transfer = transfer_edge(T_APP, arriving, 0);
+    app_issue = issue_edge(T_APP, arriving, 0);
+
+    // saturation, from a network transfer in every cycle and pairs of one
+    // flow on consecutive edges
+    net_record.delete();
+    foreach (transfer_record[i]) if (transfer_record[i].port == T_NET) net_record.push_back(transfer_record[i]);
+    missed_transfers = 0;
+    unpaired = 0;
+    previous = start;
+    foreach (net_record[i]) begin
+      for (longint n = previous + 1; n < net_record[i].clock_edge; n++)
+        if (net_transfer < 0 || n < net_transfer || n > net_transfer + ENTRY) missed_transfers++;
+      previous = net_record[i].clock_edge;
+      if (net_record[i].flow == arriving || i == 0 || i == net_record.size() - 1) continue;
+      if (net_transfer >= 0 && net_record[i].clock_edge >= net_transfer
+          && net_record[i].clock_edge <= net_transfer + ENTRY) continue;
+      if (!(net_record[i - 1].flow == net_record[i].flow && net_record[i - 1].clock_edge == net_record[i].clock_edge - 1)
+          && !(net_record[i + 1].flow == net_record[i].flow && net_record[i + 1].clock_edge == net_record[i].clock_edge + 1))
+        unpaired++;
+    end
+    missed_transfers += int'(last - previous);
+    net_issues = 0;
+    foreach (issue_record[i]) if (issue_record[i].port == T_NET && issue_record[i].flow != arriving) net_issues++;
+    $display("%s: from edge %0d, %0d network transfers and %0d issues of the busy flows in %0d cycles, %0d cycles without a transfer, %0d events without a partner",
+             label, start, net_record.size(), net_issues, last - start, missed_transfers, unpaired);
+    if (missed_transfers != 0 || unpaired != 0 || net_issues < int'(WINDOW - ENTRY))
+      fail($sformatf("%s: the network macro was not kept busy", label));
+
+    // application port, from the longest run without a transfer
+    previous = start;
+    longest_gap = 0;
+    gap_from = start;
+    foreach (transfer_record[i]) begin
+      if (transfer_record[i].port != T_APP) continue;
+      if (transfer_record[i].clock_edge - previous > longest_gap) begin
+        longest_gap = transfer_record[i].clock_edge - previous;
+        gap_from = previous;
+      end
+      previous = transfer_record[i].clock_edge;
+    end
+    if (last - previous > longest_gap) begin
+      longest_gap = last - previous;
+      gap_from = previous;
+    end
+
+    $display("%s: network event of flow %0d at %0d, issued at %0d; application event at %0d, issued at %0d; application port without a transfer from %0d for %0d cycles",
+             label, arriving, net_transfer - start, (net_issue < 0) ? -1 : net_issue - start,
+             (app_transfer < 0) ? -1 : app_transfer - start, (app_issue < 0) ? -1 : app_issue - start,
+             gap_from - start, longest_gap);
+    if (net_transfer < 0 || net_issue < 0 || net_issue - net_transfer > BOUND)
+      fail($sformatf("%s: network event of flow %0d not issued within %0d cycles of its transfer",
+                     label, arriving, BOUND));
+    if (app_transfer < 0 || app_issue < 0 || app_issue - app_transfer > BOUND)
+      fail($sformatf("%s: application event of flow %0d not issued within %0d cycles of its transfer",
+                     label, arriving, BOUND));
+    if (longest_gap > BOUND)
+      fail($sformatf("%s: application port took no event for %0d cycles", label, longest_gap));
+
+    drain(6000);
+    $display("%s: after the traffic, flow %0d issued at %0d and %0d", label, arriving,
+             last_issue[T_NET][arriving] - start, last_issue[T_APP][arriving] - start);
+  endtask
+
+  // Flow 8 is resident and idle, and flow 40 of its slot arrives with a
+  // network event while flow 8 is in flight. Flow 40's second network event
+  // misses and waits to enter the miss path, behind the first one or behind
+  // miss events of slot 10's waiting flows on the other ports, while the
+  // swap that brings flow 40 in starts. Whether it enters before the start
+  // or is looked up again and enqueued after the commit, it must issue once
+  // and in order, and leave no count behind when flow 40 leaves.
+  //
+  // Flow 8 is granted one edge after its lookup and idles 7 edges later, so
+  // the slot is the swap candidate at T + 9 and the swap starts at T + 10,
+  // where T is flow 40's first transfer.
+  task automatic swap_meets_held_miss(input bit crowded);
+    localparam int SLOT = 8;
+    localparam int OTHER_SLOT = 10;
+    int arriving;
+    longint at;
+    longint second;
+    longint crowd_at;
+    longint swap_start;
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    string label;
+
+    arriving = SLOT + SLOTS;
+    for (int gap = 1; gap <= 20; gap++) begin
+      send(T_FBK, SLOT);
+      if (crowded) send(T_FBK, OTHER_SLOT);
+      drain();
+
+      counter_read(ADDR_MISSES, misses_before);
+      at = cycle + 4;
+      swap_start = at + 10;
+      second = at + longint'(gap);
+      label = $sformatf("held miss meets the swap, second event %0d cycles from the start", second - swap_start);
+      if (crowded) label = {label, ", other ports' misses"};
+      record_start();
+      send(T_NET, SLOT, at - 1);
+      send(T_NET, arriving, at);
+      send(T_NET, arriving, second);
+      send(T_NET, arriving, second + 1);
+      if (crowded) begin
+        // the first event leaves the skid 4 edges after its transfer
+        crowd_at = (second > at + 5) ? second : at + 5;
+        for (int t = T_APP; t <= T_FBK; t++) begin
+          send(t, OTHER_SLOT, crowd_at - 1);
+          send(t, OTHER_SLOT + SLOTS * t, crowd_at);
+        end
+      end
+      drain();
+      counter_read(ADDR_MISSES, misses_after);
+
+      // Either outcome is allowed, so the path of the second event is only printed.
+      $display("%s: transfers at %0d, %0d and %0d, issues at %0d, %0d and %0d, %0d of them through the miss path",
+               label, transfer_edge(T_NET, arriving, 0) - at, transfer_edge(T_NET, arriving, 1) - at,
+               transfer_edge(T_NET, arriving, 2) - at, issue_edge(T_NET, arriving, 0) - at,
+               issue_edge(T_NET, arriving, 1) - at, issue_edge(T_NET, arriving, 2) - at,
+               misses_after - misses_before - (crowded ? 3 : 0));
+      leave_and_return(arriving, T_NET, T_NET, label);
+      record_check(label);
+    end
+  endtask
+
   task automatic test_swap();
     logic [31:0] swaps;
     int slot;
@@ -1593,6 +1797,16 @@ module evs_tb;
     fill_meets_miss(14, 1'b0, 1'b1);
     fill_meets_miss(21, 1'b1, 1'b1);
     swap_start_meets_enqueue();
+    check_counters();
+    check_settled();
+    swap_meets_held_miss(1'b0);
+    swap_meets_held_miss(1'b1);
+    check_counters();
+    check_settled();
+
+    // a fill and a swap whose row reads meet a busy macro
+    swap_behind_busy_macro(1'b0);
+    swap_behind_busy_macro(1'b1);
     check_counters();
     check_settled();
   endtask
