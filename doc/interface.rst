@@ -110,6 +110,10 @@ Rates and latencies
    * - ingress to issue, idle resident flow, idle block
      - at most 6 cycles from the transfer edge to the edge at which ``<t>_out_valid``
        is seen (5 by design)
+   * - first event of a flow that is not resident, into its empty slot or by a swap
+       with the idle resident flow of its slot, idle block
+     - 17 cycles from the transfer edge to the edge at which ``<t>_out_valid`` is
+       seen, by design, on every slot and type
    * - events of non-resident flows (miss path)
      - at most one per cycle over all four ports, with one event of each port in the
        miss path at a time
@@ -184,12 +188,13 @@ offset    name            access  reset        fields
 ========  ==============  ======  ===========  ==========================================
 
 Bits outside the fields listed read 0 and ignore writes. ``STATUS[31]`` is reserved in
-the A-step and reads 0. In the B-step it is a sticky full-flow stall flag. It is set
-when any enqueue stalls on a full flow and cleared by a read of ``STATUS`` that returns
-it set. The clear takes effect at the first ``clk`` edge after the edge at which
-``rvalid`` rises with that read's data, and a set in the same cycle as the clear wins. A
-stall that sets the flag at the clear edge or later therefore leaves it set for a later
-read.
+the A-step and reads 0. In the B-step it is a sticky full-flow stall flag. It is set at
+every edge at which a ``STALL`` counter counts a stall cycle, and a read of
+``STATUS`` clears it at the edge at which ``rvalid`` rises with that read's data (a
+``ctl_clk`` edge, and so also a ``clk`` edge). The read returns the flag as it stood
+before that edge. A set at that same edge wins over the clear, so the flag stays set
+for the next read. Every stall is thus reported by exactly one read, the first read
+captured after its set.
 
 The counters are 32 bits, count ``clk`` events, wrap, and are cleared by the ``clk``
 domain reset or by ``CTRL[8]``. A counter read returns a value that was current no
@@ -253,7 +258,19 @@ Refill and write on one backlog row
 
 Miss path and swap
   A flow whose events are still in the miss path is not brought into a slot until
-  they are written. A swap waits for it.
+  they are written. A swap waits for it. An event enters the miss path only in the
+  cycle of its lookup. One that cannot enter then stays at the head of its skid and is
+  looked up again in the next cycle, so an event that waited while its flow was brought
+  in is taken as an event of the resident flow and keeps its order.
+
+Swap read on a busy macro
+  A swap or fill reads the arriving flow's row in each type's backlog macro. Such a
+  read that has waited 8 cycles for its macro goes ahead of enqueue writes, refill
+  reads and miss-path reads (only a miss-path write still goes first), and no new
+  miss-path event for that macro enters until it is served. Traffic of other slots
+  therefore cannot hold a swap for ever. The first event of a flow that comes into an
+  empty slot or one with an idle resident flow issues within 64 cycles of its
+  transfer when no other slot is taking a flow in, however busy the macros are.
 
 AXI read and write of one register
   A read and a write of one register accepted in the same ``ctl_clk`` cycle: the read

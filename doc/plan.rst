@@ -269,7 +269,8 @@ registered as the candidate.
        wait age clear, and ``SWAPS`` counts one.
 
 Without contention a swap takes 8 cycles from the candidate to the commit. New lookups
-and miss-path entries for the slot wait from the start until the commit.
+and miss-path entries for the slot wait from the start until the commit. With its
+macros busy in every cycle it takes at most about 30 (see *Macro arbitration*).
 
 A register write reaches the scheduler through the ``ctl_clk`` register and its ``clk``
 copy beside slot control, at most 4 ``clk`` cycles after the write response. After
@@ -376,11 +377,24 @@ refill read wins over an enqueue write as long as no more than two events wait i
 type's skid. A write that loses waits in its skid, the skid fills, and at three events
 the writes take priority again.
 
-A miss-path event enters only in a cycle in which no refill request waits at its
-macro, and no other access of that macro can compete in that cycle, so its read is
-granted when it enters. Swap reads keep the lowest priority and do not age. A long run
-of writes and refills on one macro can therefore hold a swap, and a drain with it, for
-as long as the run lasts.
+A miss-path event enters only in a cycle in which no refill request and no aged swap
+read (below) waits at its macro, and no other access of that macro can compete in that
+cycle, so its read is granted when it enters.
+
+Swap reads come last, but they age. The writes and refills of other slots' busy flows
+can keep a macro busy in every cycle, for example four even slots that each hold two
+network events and are popped once every 8 cycles, with the network port feeding them
+in turn. A swap on another even slot would then never get its network read, its slot
+would stay locked, and an event for that slot would block its port for as long as the
+traffic lasts (DR-25). Each backlog controller therefore counts the cycles in which a
+swap read waits for it. From the eighth cycle of waiting on, the swap read goes ahead of
+enqueue writes, refill reads and miss-path reads, and no new miss-path event for that
+macro enters. Only a miss-path write still goes first, and at most three of those are
+under way, so the read is served within 12 cycles. A write that loses retries from its
+skid, and a refill waits one more cycle. The four reads of a swap run on four macros in
+parallel, so a swap or fill finishes within about 30 cycles of its start whatever the
+traffic, and the test of DR-25 holds the first event of the arriving flow to 64 cycles
+from its transfer to its issue.
 
 The read and write ports of the counts macro are arbitrated separately. The swap's
 counts read and lane clear take both ports in one cycle, which must be a cycle in which
@@ -429,8 +443,14 @@ The RTL settles these points where the plan was silent or said otherwise.
    which 0.62 go through the miss path (993 in 1,608 cycles). The plan's figure was one
    per cycle. The specification states 0.64 as the measured miss-path rate and one per
    cycle as its ceiling.
-8. Swap reads keep the plan's lowest macro priority, without aging (see *Macro
-   arbitration*).
+8. Swap reads keep the plan's lowest macro priority until they have waited 8 cycles,
+   and then go ahead of everything but a miss-path write (see *Macro arbitration*).
+9. The lookup and the miss-path entry of an event happen in the same cycle, from the
+   slot state of that cycle. An event that does not enter (another port is chosen, or
+   its flow, the counts macro or its backlog macro is busy) stays at the head of its
+   skid and is looked up again in the next cycle. An event that waited while its flow
+   was being brought in is therefore taken as an enqueue of a resident flow once the
+   swap commits, and never enters the miss path after its flow is resident (DR-27).
 
 A few smaller choices complete the picture. ``STALL`` counts the cycles in which the
 port's oldest event is known to belong to a full flow, either resident with count 2 or
@@ -884,6 +904,12 @@ at which the estimated utilization is at most 47%, which is k = 1,456, or 78.624
 utilization is (8,342.2 + 166.8 + 128.9 + 5,852.0) / 30,908.7 = 14,489.9 / 30,908.7 =
 46.9%. One site less would give 47.02% by the floorplan's estimate of the taps.
 
+That outline was frozen at RTL freeze and is set in the flow (``CORE_WIDTH`` and
+``CORE_HEIGHT``), so a later netlist keeps it. The floorplan still prints the outline
+that its rule would give and stops if the utilization with the taps as placed exceeds
+47%. The netlist with the swap-read aging of DR-25 has 8,374.1 um2 of cells, for which
+the rule would take one site more, and in the frozen outline it starts at 46.98%.
+
 The column is 8 x 42.0 + 6 x 0.54 = 339.24 um tall, with 0.54 um between the macros of
 one half, so the gap at mid-height is 393.12 - 339.24 = 53.88 um, from y = 169.62 to
 223.50 um. The counts macro takes the upper 28.0 um of the gap with 0.54 um of clearance
@@ -1010,14 +1036,15 @@ B-step adds, moves and resizes no instance, and the clock tree is not touched.
 1. Refill first. While no more than two events wait in a type's skid, a pending refill
    read of that type gets its macro before an enqueue write.
 2. Stall flag. A sticky bit in ``STATUS[31]`` records that some enqueue stalled on a
-   full flow, and a read of ``STATUS`` that returns it set clears it.
+   full flow, and a read of ``STATUS`` clears it at the edge at which it is captured.
 
 The A-step has the signals that both changes use. Each ingress has the write grant with
 its retry path, the skid fill level and the full-flow stall of its type. Two hooks are
 built in as well. Every backlog arbiter has an input that puts refills first, and
 ``STATUS[31]`` has a path into the read data. Both are held low by tie cells marked to
 be kept, so synthesis does not remove the logic behind them, and the B-step connects
-them to spare cells instead.
+them to spare cells instead. A third hook, the register ``status_pending``, marks the
+``ctl_clk`` cycle in which a ``STATUS`` read is captured.
 
 For change 1, spare gates next to each skid decode a fill level of two or fewer, and a
 spare flop next to each backlog arbiter registers the result. The register gives the
@@ -1025,13 +1052,28 @@ wire from the central band to the end macros (up to about 190 um, driven by spar
 a whole cycle. The patched RTL has the same register.
 
 For change 2, the flag is a spare flop on ``clk`` next to the register block, and a set
-has priority over a clear. It is cleared by a single-cycle ``clk`` pulse on the first
-``clk`` edge after the register block has captured a ``STATUS`` read that returned the
-flag set. A stall in any cycle is then either part of a value read as set or still set
-afterwards. The clear must depend on the value read, because a stall that sets the flag
-at the capture edge itself is not in the value captured, and an unconditional clear one
-edge later would lose it (DR-24). The strobe of a
-``STATUS`` read is a named net with a kept buffer, so that the B-step can find it.
+has priority over a clear. The register block captures a ``STATUS`` read at a
+``ctl_clk`` edge, which is also a ``clk`` edge (call it T), and the flag is cleared at
+that same edge T. The read returns the flag as it stood before T. A stall in the
+``clk`` cycle that ends at T sets the flag at T and wins over the clear, so it stays set
+for the next read. A stall in any cycle is then either in the value of exactly one read
+or still set afterwards. Both clears placed one edge after T lose a stall. An
+unconditional clear at T + 1 clears a flag that the read returned as 0 (DR-24), and a
+clear only after a read that returned 1 still drops a stall of the cycle that ends at T,
+which the returned value does not contain (DR-26).
+
+The clear therefore needs the ``ctl_clk`` phase in the ``clk`` domain. The register
+block has an ECO hook for it, the ``ctl_clk`` register ``status_pending``. It is high
+for exactly the ``ctl_clk`` cycle that ends at the capture edge of a ``STATUS`` read,
+and it also gates ``STATUS[31]`` into the read data. A second spare ``clk`` flop samples
+``status_pending``, so it is high from the middle of that ``ctl_clk`` cycle, and the
+AND of the two is high only in the ``clk`` cycle that ends at T. The read channel
+takes a new read at the earliest three ``ctl_clk`` cycles after the last one, so
+``status_pending`` is never high in two ``ctl_clk`` cycles in a row. The flag's next
+value is the OR of the four registered stall pulses that feed the ``STALL`` counters
+with the flag AND NOT that clear. A stall therefore sets the flag one cycle after it is
+counted, and the rule above holds for the pulse. All of it fits in the spare flops
+beside the register block and one gate cluster.
 
 Equivalence is proved between the B-step netlist and the patched RTL. The B-step has a
 sign-off configuration of its own with the same limits, and its base layers must show

@@ -129,6 +129,9 @@ class Scheduler:
                 continue
             flow, field, _ = self.skid[t][0]
             s = self.slot(flow)
+
+            # An event held by a swap stays at its skid's head and is looked up
+            # again, so it never enters the miss path once its flow is resident.
             if self.swap_done[s] is not None:
                 continue
 
