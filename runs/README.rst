@@ -24,6 +24,7 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 11     final         +24.2  0    +7.6   0         0      9,619      `signoff-first.rst`_
 12     final         +44.9  0    +9.9   0         0      9,552      `signoff-first.rst`_
 13     final         +40.9  0    +10.8  0         0      9,628      `signoff-first.rst`_
+14     final         +36.3  0    +10.9  0         0      9,600      `rtl-swap-age.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
@@ -34,7 +35,8 @@ at the fast corner: before repair in run 9, and after repair in the others.
 Runs 11 to 13 give the slack on extracted parasitics after detailed routing,
 the router's violations and the standard-cell area after fill (fill and taps
 not counted). Run 9 stopped at the clock tree, and run 10 at the start of
-detailed routing.
+detailed routing. Run 14 is the RTL with swap-read aging (51,005 cells) in the
+frozen outline.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -42,3 +44,4 @@ detailed routing.
 .. _cts-ctl-clock.rst: cts-ctl-clock.rst
 .. _route-macro-tracks.rst: route-macro-tracks.rst
 .. _signoff-first.rst: signoff-first.rst
+.. _rtl-swap-age.rst: rtl-swap-age.rst
