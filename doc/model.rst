@@ -21,7 +21,7 @@ to ``build/model/``. Rumur is the Debian package ``rumur`` (version 2025.02.02 h
 ``make -C model fixes`` checks the checks. It copies a model with one or more switches
 turned off, and requires each copy to fail. It also runs the two copies that we found
 to pass (``DR2_FIX`` off, ``IDLE_RETEST`` off), and requires them to pass. These runs
-take about six minutes and are not part of ``make model``.
+take about ten minutes and are not part of ``make model``.
 
 Both models use the same sizes: one slot, two flows of that slot (``SLOTS`` apart, so
 they share a backlog bank) and two types. The second type is needed for the drain,
@@ -58,9 +58,10 @@ Checks
      - Per flow and type the issued event is always the oldest owed one.
    * - deadlock
      - Rumur's deadlock check in both models. In the pipeline model, a flow that holds
-       events must issue one within 32 cycles, against any input sequence. In the
-       message model, once a waiting flow is found full, the resident flow of its slot
-       must not have one more event accepted before the swap.
+       events must issue one within 40 cycles, against any input sequence, and a swap
+       read may be refused its macro in at most 3 cycles in a row. In the message
+       model, once a waiting flow is found full, the resident flow of its slot must not
+       have one more event accepted before the swap.
    * - messages
      - In the message model every receive asserts that its state expects the message,
        and every send asserts that its channel is empty.
@@ -148,16 +149,31 @@ follows the pipelines of the specification (section Pipelines) as below.
    * - swap
      - Start only without an enqueue commit, wait for an empty miss path, test idle
        again (drop the swap when busy), read counts and clear the lane at one edge, one
-       row read per type at the lowest priority, then commit.
+       row read per type, then commit. A row read has the lowest priority until it has
+       been refused its macro for 3 cycles, and then goes ahead of every access but the
+       miss-path write.
    * - drain
      - Set by a full waiting flow at the merge, or by a wait age of 3 cycles.
 
-The sizes are a latency of 2, a wait limit of 3, a one-entry skid per port, and
-another slot's access to a macro at most every other cycle. A skid entry that empties in
-a cycle can take a new event in that cycle, so one entry gives the arrival pattern of
-the four-entry skid. The model shortens the miss path to three stages and the swap to
-one step per type, and it leaves out the latency of the counts macro, the sweep,
-resets, the B-step order and the slot round robin of other slots.
+The sizes are a latency of 2, a wait limit of 3, a one-entry skid per port, and a swap
+read that moves up in its fourth cycle of waiting where the design waits until the
+eighth. With 8 the progress bound has to be raised, and the search then passes the
+five-minute limit (see Results). The model assumes that other slots take a macro at
+most every other cycle, except while this slot's swap reads its rows. Then another slot
+may take the macro of the row being read in every cycle, which is the case that the
+swap read's age is for. Without the gap at other times, writes of other slots could
+take a macro in every cycle and hold a refill of this slot without limit. That is the
+A-step order, which the B-step changes, so the gap stays as an assumption.
+
+A skid entry that empties in a cycle can take a new event in that cycle, so one entry
+gives the arrival pattern of the four-entry skid. The model shortens the miss path to
+three stages and the swap to one step per type. The design asks for all four row reads
+at once, each with its own age, so the model's swap waits longer than the design's. It
+leaves out the latency of the counts macro, the sweep, resets, the B-step order and the
+slot round robin of other slots. Other slots' miss-path events are not modelled, so
+neither are the miss-path writes that may still pass an aged swap read, nor the hold
+that keeps new miss-path events off its macro (the slot's own miss-path events are held
+for the whole swap).
 
 Results
 -------
@@ -178,12 +194,12 @@ threads) on this machine.
      - no error
      - 9,552,524
      - 54,093,748
-     - 149 s
+     - 148 s
    * - pipeline
      - no error
-     - 700,373
-     - 16,584,381
-     - 107 s
+     - 1,255,885
+     - 28,516,113
+     - 200 s
 
 The first pipeline model had a separate head-write cycle, no other slots and Rumur's
 ``liveness`` property. Its search took 29 minutes for 11.76 million states, and the
@@ -191,13 +207,18 @@ liveness proof that followed ran at about 20 states per second, so we stopped it
 it to the model above, with values counted from the oldest owed event and the progress
 bound in place of ``liveness``. With a bound of 24 the cut model failed on a wait of
 24 cycles, a drain and a swap with refills delayed by other slots, which is long but
-finite. The bound is now 32.
+finite. The bound then was 32. The swap read's age lets each row read of a swap wait up
+to 3 cycles behind other slots, and a waiting flow then waited more than 36 cycles
+behind a fill, a drain and its own swap. The bound is now 40. With the design's age of
+8 and a bound of 56 the model also passes, but the search takes 494 s for 3,386,625
+states, so ``make model`` runs the age of 4.
 
 Fixes removed
 ~~~~~~~~~~~~~
 
 Each switch is a constant at the top of its model. ``make -C model fixes`` gave these
-results.
+results, except for the ``POP_HOLD`` copy, which is not in its list and was run alone
+with the same time limit.
 
 .. list-table::
    :header-rows: 1
@@ -210,71 +231,75 @@ results.
    * - ``DR1_FIX``
      - pipeline
      - a counted head is in the head or being refilled
-     - 1,227, 0.1 s
+     - 2,442, 0.2 s
    * - ``DR2_FIX`` and ``IDLE_RETEST``
      - pipeline
      - every event held in exactly one place
-     - 73,312, 6 s
+     - 213,124, 22 s
    * - ``DR3_FIX``
      - pipeline
      - every event held in exactly one place
-     - 109, 0.0 s
+     - 664, 0.1 s
    * - ``DR4_FIX`` and ``FOREIGN``
      - pipeline
      - a flow holds events and issues none
-     - 235,678, 13 s
+     - 345,893, 23 s
    * - ``MISS_WAIT``
      - pipeline
      - every event held in exactly one place
-     - 520, 0.0 s
+     - 543, 0.1 s
    * - ``REFILL_HOLD``
      - pipeline
      - a second event sits in position 1
-     - 58,759, 5 s
+     - 74,696, 6 s
+   * - ``SWAP_AGE``
+     - pipeline
+     - a swap read waits without limit
+     - 1,740, 0.1 s
    * - ``DR3_FIX``
      - messages
      - every event held in exactly one place
-     - 882, 0.0 s
+     - 1,062, 0.0 s
    * - ``DR4_FIX``
      - messages
      - the resident flow is not fed while a waiting flow is full
-     - 223,136, 2.1 s
+     - 395,849, 3.9 s
    * - ``MISS_RECHECK``
      - messages
      - resident flow keeps no counts lane
-     - 1,950, 0.0 s
+     - 634, 0.0 s
    * - ``WRITE_ORDER``
      - messages
      - read of an undefined value in the refill read of position 1
-     - 1,777, 0.0 s
+     - 2,469, 0.0 s
    * - ``DR2_FIX``
      - pipeline
      - no error (the idle re-test catches the case)
-     - 736,069, 121 s
+     - 1,304,547, 206 s
    * - ``IDLE_RETEST``
      - pipeline
      - no error (the start rule prevents the case)
-     - 700,373, 100 s
+     - 1,255,885, 195 s
    * - ``POP_HOLD``
      - pipeline
-     - no data error, but a waiting flow waits past the 32-cycle bound
-     - 801,124, 119 s
+     - no data error, but a waiting flow waits past the 40-cycle bound
+     - 1,403,959, 216 s
 
 The DR-4 copy also drops the other slots' accesses, because with them the search
 passed the time limit before the starving flow reached the bound. DR-5 to DR-10 concern
 rates, wires, timing, spares and the B-step, which these models do not cover.
 
-With ``FOREIGN_GAP`` off, other slots may take a macro in every cycle, and a refill can
-then wait without limit. This is the A-step behaviour that the B-step changes. On an earlier
-revision of the model this search had not reached the bound when we stopped it (1.22
-million states in 189 s), so the case is not shown, and the variant is not in ``make -C
-model fixes``.
+With ``FOREIGN_GAP`` off, other slots may take a macro in every cycle at any time, and a
+refill can then wait without limit. This is the A-step behaviour that the B-step
+changes. With the swap read's age in place, this search had neither failed nor finished
+after 600 s (about 3.2 million states), so the case is not shown, and the variant is not
+in ``make -C model fixes``.
 
 Decisions the models forced
 ---------------------------
 
-Items 1 to 4, 7, 9, 10, 12 and 13 agree with the specification (sections Pipelines, Slot
-control commit rules, Swap and drain, and Macro arbitration). Items 5, 6 and 8 are
+Items 1 to 4, 7, 9, 10 and 12 to 14 agree with the specification (sections Pipelines,
+Slot control commit rules, Swap and drain, and Macro arbitration). Items 5, 6 and 8 are
 decisions that the specification does not yet state, and item 11 is a difference
 between the plan and the specification.
 
@@ -322,13 +347,27 @@ between the plan and the specification.
     whenever a swap began. With the start rule off, a dropped swap then restarted the
     age, and an event that met every swap start kept the waiting flow out past the
     bound.
+14. A swap read needs an age. At the lowest priority it can be refused its macro in
+    every cycle, because other slots' writes and refills can take a macro in every
+    cycle while this slot's swap reads. The slot then stays in its swap, and a port
+    whose oldest event is for that slot stops. Each macro now counts the cycles in which
+    a swap read waits for it, and from the eighth such cycle the read goes ahead of
+    everything but a miss-path write. No new miss-path event enters on that macro
+    meanwhile, so only writes already in the miss path can pass it. The count restarts
+    at the grant (DR-25, ``SWAP_AGE``). The model checks the rule with an age of 4.
 
 Counterexamples and their resolution
 ------------------------------------
 
-The runs with a fix removed show the cases of DR-1 to DR-4 as the review describes
-them, and each passes again with its fix in place. Two counterexamples came up against
-our first reading of the plan while the pipeline model was written.
+The runs with a fix removed show the cases of DR-1 to DR-4 and DR-25 as the review
+describes them, and each passes again with its fix in place. In the DR-25 run
+(``SWAP_AGE`` off) both flows of an empty slot send an event through the miss path, and
+the fill of one of them starts. From its first row read on, another slot takes the
+network macro in every cycle, so the read is refused past the bound, while later events
+of the arriving flow wait at the heads of the network and application ports.
+
+Two counterexamples came up against our first reading of the plan while the pipeline
+model was written.
 
 * Swap deadlock at the idle re-test (decision 4), with ``DR2_FIX`` off. The plan did
   not say what a failed re-test does. Resolved by dropping the swap, as the
@@ -397,3 +436,13 @@ issue once, and the flow's later events must not stall as full.
 event and let the first be granted one cycle later, so that the pop from count 2 comes
 right after the position-1 write. The second event must issue as the next head. Repeat
 with the grant in the same cycle as the write and one cycle before it.
+
+**Swap read behind other slots' traffic (DR-25).** Let four even slots hold flows with
+two network events each, and feed them in turn on the network port, so that their
+position-1 writes and refill reads take the bank-0 network macro in every cycle. Then
+bring a new flow into a fifth even slot, empty or with an idle resident flow, by sending
+its first event on the application port, and send a second application event of that
+flow right behind it. The swap or fill must finish while the network traffic goes on,
+``SWAPS`` must count it, and both events must issue, the first within the bound of the
+specification (section Macro arbitration). Repeat with the busy traffic on the timer
+port, and on bank 1 with odd slots.

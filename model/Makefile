@@ -13,7 +13,7 @@ MODELS := evs_messages evs_pipeline
 
 # each variant turns off the switches joined by '+'; every one must fail
 PIPELINE_FAILS := DR1_FIX DR2_FIX+IDLE_RETEST DR3_FIX DR4_FIX+FOREIGN MISS_WAIT \
-                  REFILL_HOLD
+                  REFILL_HOLD SWAP_AGE
 MESSAGES_FAILS := DR3_FIX DR4_FIX MISS_RECHECK WRITE_ORDER
 VARIANTS := $(PIPELINE_FAILS:%=evs_pipeline-no-%) $(MESSAGES_FAILS:%=evs_messages-no-%)
 

@@ -7,7 +7,13 @@ const
   SKID: 1;
   LATENCY: 2;
   WAIT_LIMIT: 3;
-  PROGRESS_BOUND: 32;
+
+  -- The RTL moves a swap read up in its eighth cycle of waiting. With 8 the
+  -- progress bound must grow past what a five-minute search covers, so the
+  -- model uses 4.
+  SWAP_PATIENCE: 4;
+  PROGRESS_BOUND: 40;
+  SWAP_WAIT_BOUND: SWAP_PATIENCE - 1;
 
   -- fixes of the design review, and the holds of the plan
   DR1_FIX: true;
@@ -23,6 +29,14 @@ const
   -- without the gap in every cycle (the A-step refill starvation)
   FOREIGN: true;
   FOREIGN_GAP: true;
+
+  -- while this slot's swap reads its rows, other slots may take a macro in
+  -- every cycle
+  FOREIGN_DURING_SWAP: true;
+
+  -- a swap read goes ahead of all but the miss-path write from its
+  -- SWAP_PATIENCE-th cycle of waiting
+  SWAP_AGE: true;
 
 type
   type_t: 0..TYPES-1;
@@ -75,6 +89,7 @@ var
   phase: swap_phase;
   arriving: flow_t;
   step: type_t;
+  swap_wait: array [type_t] of 0..SWAP_PATIENCE-1;
 
   -- head bank and issue
   head: array [type_t] of value_t;
@@ -95,6 +110,7 @@ var
   -- its flow and type, so the next one to issue always has value 0
   owed: array [flow_t] of array [type_t] of value_t;
   progress: array [flow_t] of 0..PROGRESS_BOUND;
+  swap_waited: 0..SWAP_WAIT_BOUND;
 
 function holds(f: flow_t): boolean;
 begin
@@ -139,6 +155,16 @@ begin
     n := n + 1;
   end;
   return n;
+end;
+
+-- While the swap reads, the access to the other macro changes nothing for
+-- this slot, so only the swap's macro is taken and the gap is not kept.
+function foreign_allowed(u: type_t): boolean;
+begin
+  if FOREIGN_DURING_SWAP & phase = SWAP_READ then
+    return u = step;
+  end;
+  return !(FOREIGN_GAP & foreign_last[u]);
 end;
 
 -- both skid heads could enter the miss path, so the pick matters
@@ -242,6 +268,9 @@ begin
   phase := SWAP_IDLE;
   undefine arriving;
   undefine step;
+  for t: type_t do
+    swap_wait[t] := 0;
+  end;
 
   undefine head;
   issue_valid := false;
@@ -262,6 +291,7 @@ begin
     end;
     progress[f] := 0;
   end;
+  swap_waited := 0;
   clear_miss(merge);
   clear_miss(writeback);
 end;
@@ -270,7 +300,7 @@ end;
 -- (registers before the edge), then the edge updates it.
 ruleset arrival0: 0..FLOWS; arrival1: 0..FLOWS; pick: type_t; other: 0..TYPES do
 rule "cycle"
-  (other = TYPES | (FOREIGN & !(FOREIGN_GAP & foreign_last[other])))
+  (other = TYPES | (FOREIGN & foreign_allowed(other)))
   & (pick = 0 | both_miss())
 ==>
 var
@@ -335,14 +365,23 @@ begin
     busy[u] := writeback.valid & writeback.port = u;
   end;
 
-  -- an enqueue write of another slot on the same macro
+  -- aged swap read
+  swap_read := false;
+  if SWAP_AGE & phase = SWAP_READ then
+    if swap_wait[step] = SWAP_PATIENCE-1 & !busy[step] then
+      swap_read := true;
+      busy[step] := true;
+    end;
+  end;
+
+  -- an enqueue write or refill read of another slot on the same macro
   for u: type_t do
     foreign_last[u] := false;
   end;
   if other < TYPES then
     if !busy[other] then
       busy[other] := true;
-      foreign_last[other] := true;
+      foreign_last[other] := !(FOREIGN_DURING_SWAP & phase = SWAP_READ);
     end;
   end;
 
@@ -391,8 +430,7 @@ begin
     end;
   end;
 
-  swap_read := false;
-  if phase = SWAP_READ then
+  if phase = SWAP_READ & !swap_read then
     if !busy[step] then
       swap_read := true;
       busy[step] := true;
@@ -517,6 +555,25 @@ begin
     offer := (granted + 1) % TYPES;
     issue_valid := true;
     issue_type := granted;
+  end;
+
+  -- swap read age, restarted at the grant
+  for u: type_t do
+    if phase = SWAP_READ & step = u & !swap_read then
+      if swap_wait[u] < SWAP_PATIENCE-1 then
+        swap_wait[u] := swap_wait[u] + 1;
+      end;
+    else
+      swap_wait[u] := 0;
+    end;
+  end;
+
+  -- checker, cycles in which a swap read is refused its macro
+  if phase = SWAP_READ & !swap_read then
+    assert swap_waited < SWAP_WAIT_BOUND "a swap read waits without limit";
+    swap_waited := swap_waited + 1;
+  else
+    swap_waited := 0;
   end;
 
   -- swap sequence
