@@ -10,6 +10,7 @@ module evs_tb;
   // bounds from the specification
   localparam longint DRAIN_BOUND = 256;
   localparam int IDLE_BOUND = 6;
+  localparam longint FILL_CYCLES = 17;
   localparam longint EFFECT_DELAY = 4;
   localparam longint SWEEP = 64;
 
@@ -1091,7 +1092,8 @@ module evs_tb;
 
     // The first event of a flow that is not resident, into its empty slot and
     // then by a swap with the idle flow that holds the slot. The specification
-    // gives no figure for this, so it is only printed.
+    // fixes this figure on every slot and type, so each measurement is
+    // checked, not only the worst.
     worst = 0;
     for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < 2; k++) begin
@@ -1101,6 +1103,9 @@ module evs_tb;
         wait_transfer(port, cycle, sent);
         wait_issue(port, flow, sent, 100, seen);
         if (seen - sent > worst) worst = seen - sent;
+        if (seen > sent && seen - sent != FILL_CYCLES)
+          fail($sformatf("%s of slot %0d: flow %0d at port %0d issued %0d cycles after its transfer, expected %0d",
+                         k == 0 ? "fill" : "swap", s, flow, port, seen - sent, FILL_CYCLES));
         drain();
       end
     end
