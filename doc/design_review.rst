@@ -8,7 +8,8 @@ specification* (or the reason for none) and the run that covers it. DR-1 to DR-1
 from that review. DR-11 to DR-19 were found while the specification was written, by
 recomputing the plan's budgets. DR-20 to DR-24 were found later, in the RTL, its
 simulation, the first placements and the B-step's flag, and DR-14 now carries the
-measured rates.
+measured rates. DR-25 to DR-27 come from a second review of the plan after the first
+full layout, again by working cases through it.
 
 Severity is high when an event can be lost, duplicated or held without end, medium when
 a stated figure, target or rule is missed, and low when the fault costs area or effort
@@ -279,6 +280,45 @@ but no target is missed.
        eysturoy-evs*, section "Registers", states the rule.
      - the B-step bench run of DR-10, with a read that returns 0 and a stall at its
        capture edge
+
+   * - 25
+     - Even slots 0, 2, 4 and 6 hold flows with two network events each, and the
+       network port feeds them in turn. Their refill reads and position-1 writes take
+       network bank 0 in every cycle. A swap on slot 8 must read that macro too, and
+       its read, last in the macro's order, is never served. Slot 8 stays locked, an
+       application event for it blocks the application port, and the wait limit,
+       which only starts drains, does not help.
+     - high
+     - A swap read that has waited 8 cycles for its macro goes ahead of everything but
+       a miss-path write, and no new miss-path event for that macro enters until it
+       is served. A swap then ends within about 30 cycles of its start.
+     - ``test=swap``, busy-macro case (failed on the earlier RTL, passes now),
+       pipeline model switch ``SWAP_AGE``
+   * - 26
+     - The B-step flag is set and a ``STATUS`` read captured at edge T returns 1. A
+       one-cycle stall in the ``clk`` cycle that ends at T sets the flag again at T.
+       The clear one ``clk`` edge after T, given because the read returned 1 (DR-24),
+       then clears a stall that the returned value does not contain, and the next
+       read returns 0. The case with the flag clear before the read was DR-24.
+     - medium
+     - The clear acts at the capture edge T itself and a set at T wins. The ``clk``
+       domain finds T from the register ``status_pending``, an A-step hook, and a spare
+       flop that samples it.
+     - B-step bench, case "flag around a read" (not built yet)
+   * - 27
+     - Flow 8 is resident and idle in slot 8 and flow 40 waits with one network event.
+       A second event of flow 40 misses and waits to enter the miss path while the
+       swap that brings flow 40 in starts. If the entry then went on as a miss, it
+       would write the event to position 0 with a count of 1 in the counts macro.
+       Later events of flow 40 would issue before it, and flow 40 would leave with a
+       non-zero counts lane. The plan held new lookups but did not say that a waiting
+       entry is looked up again.
+     - high
+     - None needed in the RTL, where the lookup and the miss-path entry happen in the
+       same cycle and an event that does not enter is looked up again in the next.
+       The specification now states this.
+     - ``test=swap``, held-entry case, swept over the swap start; pipeline model,
+       which takes lookup and entry in one step
 
 The review also recomputed these figures and found that they hold.
 
