@@ -33,8 +33,10 @@ until taken). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watc
        for power
      - ``FIGURE sustained_rate`` 3.56 (bar 3.0)
    * - ``latency``
-     - one event to an idle resident flow of an idle block, on each type
-     - ``FIGURE idle_issue_cycles`` 5 (bar 6)
+     - one event to an idle resident flow of an idle block, on each type, and the
+       first event of a flow brought into its empty slot and by a swap, on every slot
+     - ``FIGURE idle_issue_cycles`` 5 (bar 6), ``FIGURE fill_issue_cycles`` 17
+       (exactly 17 on every slot)
    * - ``peak``
      - four flows of four slots with one event each
      - ``FIGURE peak_issues`` 4
@@ -48,8 +50,14 @@ until taken). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watc
      -
    * - ``swap``
      - DR-2 and DR-3: swaps and fills under back-to-back traffic, a swap while the
-       backlog macro is busy on every type and bank, and the model-derived cases
-     - ``FIGURE fill_issue_cycles`` 17
+       backlog macro is busy on every type and bank, and the model-derived cases.
+       DR-25: a fill and a swap of slot 8 while 15 even slots keep network bank 0 busy
+       in every cycle for 600 cycles; the arriving flow's events must issue within 64
+       cycles and the application port must not stop for longer. DR-27: a second
+       event of the arriving flow swept over 20 offsets around the swap start, with
+       and without other ports' miss-path events, then a leave and return of the flow
+       that must not stall
+     -
    * - ``drain``
      - DR-4: an always-busy resident flow and a full waiting flow of its slot, the
        stall bound, held events taking the miss path, the age rule at ``WAIT_LIMIT``
@@ -68,9 +76,19 @@ until taken). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watc
      - random traffic, enables and latencies, seeds 1 to 3
      -
 
-The figures are from the full sign-off of run 13 (``signoff run signoff/evs.toml`` on
-the files of commit 427b96f), whose gate simulation also ran every run on the
-synthesized and the routed netlist. All twelve runs take about 2 s in the simulator together. The
+The figures are from the full sign-off of run 14 (``signoff run signoff/evs.toml
+--record`` on the files of commit 6ceb716), whose gate simulation also ran every run on
+the synthesized and the routed netlist. All twelve runs take about 2.5 s in the simulator together.
+
+The DR-25 case failed on the RTL before the swap-read aging (commit 154d728): the
+arriving flow's network and application events issued only after the busy traffic
+stopped, 592 and 590 cycles after their transfers, and the application port took
+nothing for 566 cycles. With the aging they issue after 26 and 36 cycles, and the
+application port stops for at most 11. The bench checks that the traffic keeps the
+port busy in every cycle, from the pins only, and that check was seen to fail on a
+variant with single events. The DR-27 case passes at every offset on both RTL versions,
+and it was seen to fail on a scratch copy of the RTL that lets miss-path events enter
+during a swap (wrong order, lost events and a false stall). The
 bench also passes in the four-state simulator. Its runs are not cycle for cycle the same
 as in Verilator (the swap run counts 294 swaps there against 285), because the two
 simulators draw random traffic differently.
@@ -88,9 +106,13 @@ in the RTL").
 Coverage and mutants
 --------------------
 
-From the sign-off run named above: lines 99.3% and branches 97.7% (bar 90%), control
-mutants 15 of 20 caught (bar 14) and all mutants 28 of 30 (bar 26). The survivors
-were each examined and are listed with the reason that no test catches them.
+From the sign-off run named above: lines 99.3% and branches 97.3% (bar 90%), control
+mutants 15 of 20 caught (bar 14) and all mutants 28 of 30 (bar 26). The lines and
+branches not reached are the two paths that drop a swap whose resident flow turned busy
+again, an aged swap read held back by a miss-path write, a ``WAIT_LIMIT`` write with
+only one byte strobe, and a wait age at its saturation. The survivors were each examined and are
+listed with the reason that no test catches them. The draw follows the RTL, so the
+numbers differ from the earlier runs'.
 
 .. list-table::
    :header-rows: 1
@@ -102,37 +124,39 @@ were each examined and are listed with the reason that no test catches them.
    * - 16
      - ``latency > 1`` in place of ``latency > 0`` in the countdown load
      - equal for every latency: at 1 both load 0
-   * - 23
-     - ``count == 2`` tested on a count of 3
-     - no count reaches 3: enqueues stop at 2 and the miss path and sweep write at
-       most 2
+   * - 22
+     - ``count == 2`` tested with bit 0 of the count stuck at 0
+     - no count reaches 3, the only value that the change would also match
    * - 92
      - the counters' clear register loses its reset
      - the counters are cleared in reset anyway, and no pulse is pending in the first
        cycle after it
-   * - 95
-     - one more masked cycle after a swap into one slot
-     - visible (the first issue after a fill comes one cycle later, 18 against 17),
-       but the specification gives no bound on the fill latency, so the bench prints
-       it and does not judge it
-   * - 99
+   * - 97
      - the miss path's write stage valid bit loses its reset
      - a flow that enters the miss path again reads one edge after the earlier write
        has landed, so the stage bit is redundant by one cycle
-   * - 104
-     - the refill-first select stuck at write-first
-     - in the A-step the select is tied to write-first by its ECO tie cell; a B-step
-       bench catches it
+   * - 98
+     - bit 2 of the zero that restarts a swap read's wait count stuck at 0
+     - the bit is 0 already, so the design is unchanged
    * - 105
      - an enqueue waits for the refill to return instead of for its read grant
-     - visible only as a later issue of a stalled event, which the interface now
+     - visible only as a later issue of a stalled event, which the interface
        describes but the bench does not judge
+   * - 107
+     - the enqueue write always first over a refill read
+     - in the A-step the refill-first select is tied to write-first by its ECO tie
+       cell, so the two are the same; a B-step bench catches it
+
+The sign-off of the same layout with the bench before the fill latency was judged
+(commit 5929c5f) caught 14 of 20 control mutants. Mutant 94 there, one more masked cycle
+after a swap into one slot, is now caught by the ``latency`` run.
 
 Model checking
 --------------
 
-``make model`` runs both Murphi models (about four minutes on two threads) and ``make
--C model fixes`` shows each fix of DR-1 to DR-4 failing when switched off. Their size,
+``make model`` runs both Murphi models (about six minutes on two threads) and ``make
+-C model fixes`` shows each fix of DR-1 to DR-4 and the swap-read aging of DR-25
+failing when switched off. Their size,
 results and what they leave out are in *Models of the storage protocol*. Each
 counterexample is a directed case in the runs named above.
 
@@ -140,7 +164,7 @@ Own checks
 ----------
 
 ``make checks`` runs the scripts in ``checks/`` on the routed design (the results below
-are from the layout of run 13), and ``make
+are from the layout of run 14), and ``make
 checks-selftest`` shows each of them failing on a bad input made from the good layout
 by ``tests/cases/checks/make_cases.py``.
 
@@ -158,21 +182,49 @@ by ``tests/cases/checks/make_cases.py``.
    * - ``check-utilization``
      - SLVT share, spare gate and flop area, distance of each spare kind to every core
        point
-     - pass: SLVT 0.5%, spares 0.64% and 0.49%, reach 18.9 and 19.5 um
+     - pass: SLVT 2.3%, spares 0.64% and 0.49%, reach 18.9 and 19.6 um
    * - ``check-scan``
      - 16 chains within one flop, lockup latch at the clock move, no chain ending on a
        synchronizer's first stage
-     - pass: 768 to 769 flops
+     - pass: 770 to 771 flops
    * - ``check-clock``
      - skew and insertion per clock and corner against a budget of 62.5 ps skew (5% of
        the period) and 625 ps insertion
-     - pass: clk skew 61.7 ps and insertion 384 ps at the slow corner
+     - pass: clk skew 53.7 ps and insertion 356 ps at the slow corner
    * - ``check-scan-shift``
      - a pattern shifted through all 16 chains of the final netlist
      - pass
    * - ``check-xcheck``
      - no control output unknown after reset, four-state, RTL and final netlist
      - pass
+
+B-step test plan
+----------------
+
+The B-step's bench runs every run above on the patched RTL and adds these cases. It is
+not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - case
+     - what it checks
+   * - refill first
+     - one type's position-1 writes on one macro in every cycle with two events or
+       fewer in its skid, where refills must now win, and with three or four, where
+       the writes win again (the A-step's order)
+   * - flag around a read
+     - a single-cycle stall pulse at each ``clk`` edge from T - 3 to T + 3 around the
+       capture edge T of a ``STATUS`` read, with the flag clear and with it set before
+       the read. A pulse before T must be in the value read, and a pulse at T or
+       later must be in the next read. DR-10, DR-24 and DR-26
+   * - flag at the read rate
+     - ``STATUS`` reads at the fastest rate the read channel takes, with stalls in
+       every cycle and in no cycle, and a stall that lasts across several reads
+   * - flag and resets
+     - the flag after each reset alone, and a ``STATUS`` read in the first cycle after
+       each reset ends
 
 Not covered
 -----------
@@ -181,5 +233,6 @@ The bench does not judge fairness within a type or the turn-taking of types with
 slot, which the pins do not show directly; only the watchdogs cover starvation.
 Counter wrap and ``MAX_WAIT`` saturation need more than 65,535 cycles and are not
 reached. The drain with several busy waiting flows ahead of a full one (DR-16) has no
-run. Equivalence covers functional mode only, with scan held off. The B-step changes
+run. The paths that drop a swap because its resident flow turned busy again are never
+reached. Equivalence covers functional mode only, with scan held off. The B-step changes
 have no bench yet.

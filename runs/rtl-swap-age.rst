@@ -70,5 +70,8 @@ commit 5929c5f, ended:
 The mutant draw changed with the RTL. Control mutants came to 14 of 20, at the
 bar, with two new survivors that no test can catch (a stuck-at-0 on a bit that
 is already 0, and the refill-first select, which the A-step ties to
-write-first) and one that a bench check of the fill latency would catch
-(*Verification of eysturoy-evs*, section "Coverage and mutants").
+write-first) and one that a bench check of the fill latency would catch. The
+bench now judges that latency (commit 6ceb716), and the same command on the
+same layout with that bench ended SIGNOFF PASS again, with 15 of 20 control
+mutants caught and every other figure unchanged (*Verification of
+eysturoy-evs*, section "Coverage and mutants").
