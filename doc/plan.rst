@@ -1092,9 +1092,8 @@ The top-level testbench checks itself against this specification and the interfa
 specification, and its author is not the author of the RTL. It prints ``FIGURE
 sustained_rate``, ``FIGURE idle_issue_cycles`` and ``FIGURE peak_issues``, and its
 many-flow run prints ``FIGURE miss_rate``. At commit bcb123f they read 3.56, 5, 4 and
-0.64. The review of
-this plan, with the run that covers each finding, is kept in *eysturoy-evs design
-review*.
+0.64, and the sign-off of run 14 (commit 6ceb716) read the same. The review of this
+plan, with the run that covers each finding, is kept in *eysturoy-evs design review*.
 
 References
 ----------
