@@ -1,4 +1,4 @@
-# eysturoy-evs: the specification's limits for the block evs (A-step) and its B-step
+# eysturoy-evs: the specification's limits for the block evs (A-step)
 kind = "block"
 kit = "asap7"
 
@@ -73,3 +73,8 @@ max = 6
 [[goal]]
 figure = "bench_peak_issues"
 min = 4
+
+# outline at RTL freeze: 78.624 x 393.120 um, a 5:1 rectangle at 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30909.0
