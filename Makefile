@@ -340,7 +340,7 @@ views: $(FLOW)/views/evs_slow.lib
 
 POST_PLACE_COMMON := flow/modes.tcl $(SDC_SHIFT)
 
-$(eval $(call layout_stage,cts,place,flow/clock_tree.tcl flow/clock_reports.tcl $(POST_PLACE_COMMON),place/evs.odb))
+$(eval $(call layout_stage,cts,place,flow/clock_tree.tcl flow/scan_order.tcl flow/clock_reports.tcl $(POST_PLACE_COMMON),place/evs.odb))
 $(eval $(call layout_stage,grt,cts,$(POST_PLACE_COMMON),cts/evs.odb))
 $(eval $(call layout_stage,route,grt,$(POST_PLACE_COMMON),grt/evs.odb))
 $(eval $(call layout_stage,eco,route,$(POST_PLACE_COMMON),route/evs.odb))
@@ -452,3 +452,29 @@ model:
 signoff: all
 	signoff run signoff/evs.toml
 	$(MAKE) --no-print-directory checks checks-selftest
+
+# Supply feed sensitivity: the static drop with the chip feeding every other
+# bump row, 100 um apart for each rail
+
+.PHONY: ir-feed
+ir-feed: gds
+	mkdir -p build/ir-feed
+	python3 signoff/feed_rows.py signoff/evs.toml build/ir-feed/evs.toml --pitch 100
+	signoff run build/ir-feed/evs.toml --only ir --out build/ir-feed/signoff -j 4
+
+# Placed cells by class: each stage's cells, then the final layout's classes
+# against the synthesized netlist
+
+CELL_STAGES := floorplan place cts grt route eco final
+
+.PHONY: cell-classes
+cell-classes: $(FLOW)/cells/classes.rpt
+	cat $<
+
+$(FLOW)/cells/%.tsv: $(FLOW)/%/evs.odb flow/cell_dump.tcl
+	mkdir -p $(@D)
+	CELL_OUT=$@ FLOW_IN=$< $(LAYOUT_RUN) flow/cell_dump.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+
+$(FLOW)/cells/classes.rpt: $(foreach stage,$(CELL_STAGES),$(FLOW)/cells/$(stage).tsv) flow/cell_classes.py $(FLOW)/synth/evs.v
+	python3 flow/cell_classes.py $(FLOW)/synth/evs.v $(foreach stage,$(CELL_STAGES),$(stage)=$(FLOW)/cells/$(stage).tsv) > $@
+

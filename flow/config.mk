@@ -24,6 +24,10 @@ export CTS_MAX_SLEW = 60
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
 
+# clock tree: how much earlier than its input registers each macro is
+# clocked at the slow corner (ps)
+export MACRO_CLOCK_LEAD = 15
+
 # global route: capacity kept back on M2 to M7, repair margins (ps, and
 # percent of the slew limit), and the least slack (ps) with which detailed
 # routing may start

@@ -97,6 +97,100 @@ foreach pair $macro_pins {
   incr index
 }
 
+# Macro clock lead
+
+# The macros ask 50 ps of hold on every input, and their input registers
+# stand beside them, so a macro clocked with its registers needed two or three
+# hold buffers on each of its 75 input pins. Each macro clock buffer is
+# therefore tapped from its leaf buffer's input or one level higher, and sized
+# from the tree's cells, so that the macro is clocked MACRO_CLOCK_LEAD before
+# the mean of its input registers at the slow corner. The read from the macro
+# gains the same time. No macro is clocked before the earliest register of
+# the tree: the input registers of some macros are among the earliest, and a
+# full lead there took the clk skew past its budget after routing (run 15).
+proc clock_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc input_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set from ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set from [$candidate getInst]
+        }
+      }
+      if {$from eq ""} break
+      if {[string match SDF* [[$from getMaster] getName]]} {
+        dict set found [$from getName] [get_pins "[$from getName]/CLK"]
+        break
+      }
+      if {![regexp {^(BUF|INV)} [[$from getMaster] getName]]} break
+      set net [[lindex [lmap pin [$from getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0] getNet]
+    }
+  }
+  dict values $found
+}
+
+set lead $::env(MACRO_CLOCK_LEAD)
+set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+estimate_parasitics -placement
+set earliest 1e30
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property [get_property $pin instance] is_macro]} continue
+  set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+}
+for {set index 0} {$index < [llength $macro_pins]} {incr index} {
+  set buffer [$block findInst clkbuf_macro_$index]
+  set iterm [lindex $macro_pins $index 0]
+  set macro [$iterm getInst]
+  set registers [input_registers $macro]
+  if {![llength $registers]} {
+    error "cts: no input register found for [$macro getName]"
+  }
+  set target [expr {max([clock_arrival $registers] - $lead, $earliest)}]
+  set macro_pin [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+
+  set leaf_input [[$buffer findITerm A] getNet]
+  set taps [list $leaf_input]
+  foreach candidate [$leaf_input getITerms] {
+    if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+      lappend taps [[[$candidate getInst] findITerm A] getNet]
+    }
+  }
+
+  set best ""
+  set best_error 1e18
+  foreach tap $taps {
+    foreach cell $tree_cells {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $tap
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set arrival [clock_arrival [list $macro_pin]]
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $tap $cell $arrival]
+      }
+    }
+  }
+  lassign $best tap cell arrival
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  puts "cts: [$macro getName] clocked at [format %.1f $arrival] ps by $cell from [$tap getName], its [llength $registers] input registers at [format %.1f [clock_arrival $registers]] ps"
+}
+estimate_parasitics -placement
+
 # Small gated clocks
 
 # The builder may leave a gate with ten registers or fewer driving them
@@ -123,6 +217,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $small_gates small gated clocks buffered"
+
+# Scan order by leaf
+
+source [file join $flow_dir scan_order.tcl]
 
 # Constraints against the tree
 
