@@ -47,6 +47,30 @@ foreach {label value} [list \
 }
 close $summary
 
+# Skew between the clock pins
+
+# The chip may deliver ctl_clk a little early or late against clk. A later
+# ctl_clk edge gives the clk to ctl_clk paths more setup and less hold, and
+# the ctl_clk to clk paths the reverse, so the worst slacks of the crossings
+# bound the skew that the block tolerates each way.
+proc crossing_slack {from to side scene} {
+  set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -scene $scene -group_path_count 1] 0]
+  if {$path eq ""} {
+    return 1e30
+  }
+  get_property $path slack
+}
+set late_limit 1e30
+set early_limit 1e30
+foreach {scene} {slow fast} {
+  set late_limit [expr {min($late_limit, [crossing_slack clk ctl_clk min $scene], [crossing_slack ctl_clk clk max $scene])}]
+  set early_limit [expr {min($early_limit, [crossing_slack clk ctl_clk max $scene], [crossing_slack ctl_clk clk min $scene])}]
+}
+set summary [open $out/summary.rpt a]
+puts $summary [format "%-28s %.1f" "ctl_clk pin late by (ps)" $late_limit]
+puts $summary [format "%-28s %.1f" "ctl_clk pin early by (ps)" $early_limit]
+close $summary
+
 # Supply
 
 # An estimate at the default activity with the chip grid feeding every M9
