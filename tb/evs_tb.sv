@@ -1129,6 +1129,231 @@ module evs_tb;
     check_counters();
   endtask
 
+  // sub-case verdict
+  task automatic case_end(input string label, input int errors_before);
+    if (errors == errors_before) $display("%s: pass", label);
+    else $display("%s: FAILED with %0d errors", label, errors - errors_before);
+  endtask
+
+  // Fairness within a type. Flows 0 to 31 are resident, one in each slot,
+  // and every latency is 15. All four ports offer events to them until
+  // every flow holds two events of each type and the ports stall. The other
+  // ports then stop, and once the slots have issued everything but their
+  // network events, the network port alone goes on refilling each flow as
+  // it issues. About half of the slots are then out of their mask at any
+  // time and offer the network type, far more than the one grant per cycle
+  // can serve. Every slot must be granted within SLOTS grants of the type
+  // from the moment it has an event waiting and its mask has ended.
+  //
+  // Seen at the pins, a slot has an event waiting once one of its flow's
+  // accepted events is older than the port's fourth-newest transfer, since
+  // the skid holds four events at most. After its own issue a slot is
+  // masked for the latency, and its next head may take up to 6 cycles to
+  // refill, for which we allow 12.
+  task automatic fairness_within_type();
+    localparam longint WINDOW = 1000;
+    localparam longint REFILL = 12;
+    localparam int MIN_JUDGED = 5;
+    string label;
+    int errors_before;
+    longint start;
+    longint last;
+    longint hold;
+    longint queue_edge [SLOTS][$];
+    longint last_issue_edge [SLOTS];
+    longint waiting_from [SLOTS];
+    int judged [SLOTS];
+    longint recent [$];
+    longint net_issue_edges [$];
+    int transfer_index;
+    int issue_index;
+    int others;
+    int worst;
+    int worst_slot;
+    int f;
+    int s;
+    int fewest;
+    int others_held;
+    longint accepted_edge;
+    longint raw_from;
+    int raw;
+    int raw_worst;
+    int issues_held;
+    int issues_judged;
+
+    label = "fairness within a type, 32 slots offering the network type";
+    errors_before = errors;
+    register_write(ADDR_LATENCY, 32'h0000_FFFF);
+    hold = longint'(effective(int'(latency_value[3:0])));
+    if (hold < REFILL) hold = REFILL;
+
+    // pile-up on every type
+    start_generators(TRAFFIC_RESIDENT);
+    cycles(600);
+
+    // network events only
+    for (int t = T_APP; t <= T_FBK; t++) generator[t] = TRAFFIC_OFF;
+    start = cycle;
+    others_held = 1;
+    while (others_held != 0 && cycle - start < 2000) begin
+      @(posedge clk);
+      others_held = 0;
+      for (int t = T_APP; t <= T_FBK; t++)
+        for (int k = 0; k < SLOTS; k++) others_held += held_field[t][k].size();
+    end
+    if (others_held != 0) fail($sformatf("%s: %0d events of other types still held", label, others_held));
+
+    record_start();
+    start = cycle;
+    for (int k = 0; k < SLOTS; k++) begin
+      queue_edge[k].delete();
+      foreach (held_edge[T_NET][k][i]) queue_edge[k].push_back(held_edge[T_NET][k][i]);
+      last_issue_edge[k] = -1;
+      waiting_from[k] = -1;
+      judged[k] = 0;
+    end
+    cycles(int'(WINDOW));
+    last = cycle;
+    recording = 1'b0;
+    generator[T_NET] = TRAFFIC_OFF;
+
+    // Held events stand in for the port's newest transfers before the
+    // window, which only makes the bound later.
+    recent.delete();
+    for (int k = 0; k < SLOTS; k++)
+      foreach (queue_edge[k][i]) recent.push_back(queue_edge[k][i]);
+    recent.sort();
+    while (recent.size() > 4) void'(recent.pop_front());
+
+    // replay the window edge by edge
+    transfer_index = 0;
+    issue_index = 0;
+    worst = 0;
+    worst_slot = 0;
+    raw_worst = 0;
+    issues_held = 0;
+    issues_judged = 0;
+    for (longint n = start; n <= last; n++) begin
+      while (issue_index < issue_record.size() && issue_record[issue_index].clock_edge <= n) begin
+        if (issue_record[issue_index].port == T_NET) begin
+          f = issue_record[issue_index].flow;
+          s = f % SLOTS;
+          if (waiting_from[s] >= 0) begin
+            others = 0;
+            for (int i = net_issue_edges.size() - 1; i >= 0 && net_issue_edges[i] >= waiting_from[s]; i--) others++;
+            judged[s]++;
+            if (others > worst) begin
+              worst = others;
+              worst_slot = s;
+            end
+            if (others > SLOTS - 1)
+              fail($sformatf("%s: slot %0d issued at edge %0d after %0d grants of other slots since edge %0d, when it already had an event waiting",
+                             label, s, n, others, waiting_from[s]));
+          end
+          // grants of other slots since the event's transfer or the slot's last issue, for the log
+          accepted_edge = (f < SLOTS && queue_edge[f].size() != 0) ? queue_edge[f].pop_front() : n;
+          raw_from = (last_issue_edge[s] > accepted_edge) ? last_issue_edge[s] + 1 : accepted_edge;
+          raw = 0;
+          for (int i = net_issue_edges.size() - 1; i >= 0 && net_issue_edges[i] >= raw_from; i--) raw++;
+          if (raw > raw_worst) raw_worst = raw;
+          if (last_issue_edge[s] >= 0) begin
+            issues_judged++;
+            if (accepted_edge < last_issue_edge[s]) issues_held++;
+          end
+          last_issue_edge[s] = n;
+          waiting_from[s] = -1;
+          net_issue_edges.push_back(n);
+        end
+        issue_index++;
+      end
+
+      while (transfer_index < transfer_record.size() && transfer_record[transfer_index].clock_edge <= n) begin
+        if (transfer_record[transfer_index].port == T_NET) begin
+          f = transfer_record[transfer_index].flow;
+          if (f < SLOTS) queue_edge[f].push_back(n);
+          recent.push_back(n);
+          if (recent.size() > 4) void'(recent.pop_front());
+        end
+        transfer_index++;
+      end
+
+      // From the issue side an event in the slot at edge n can be seen at edge n + 4.
+      for (int k = 0; k < SLOTS; k++) begin
+        if (waiting_from[k] >= 0 || last_issue_edge[k] < 0) continue;
+        if (queue_edge[k].size() != 0 && recent.size() == 4 && queue_edge[k][0] < recent[0]) begin
+          waiting_from[k] = (last_issue_edge[k] + hold > n + 4) ? last_issue_edge[k] + hold : n + 4;
+        end
+      end
+    end
+
+    fewest = judged[0];
+    for (int k = 1; k < SLOTS; k++) if (judged[k] < fewest) fewest = judged[k];
+    $display("%s: %0d network issues in %0d cycles, at most %0d grants of other slots after a transfer or an issue, at most %0d while a slot surely waited (slot %0d), at least %0d waits judged per slot",
+             label, net_issue_edges.size(), last - start, raw_worst, worst, worst_slot, fewest);
+    $display("%s: %0d of %0d issues were of events accepted before the slot's previous issue",
+             label, issues_held, issues_judged);
+    if (fewest < MIN_JUDGED)
+      fail($sformatf("%s: a slot had only %0d waits to judge, the traffic did not reach every slot", label, fewest));
+    if (issues_held < issues_judged * 9 / 10)
+      fail($sformatf("%s: the slots ran out of events, so the test did not keep them offering", label));
+    drain();
+    register_write(ADDR_LATENCY, 32'h0000_8888);
+    case_end(label, errors_before);
+  endtask
+
+  // Turn-taking of types within one slot. Flow 13 gets two events on each
+  // type of a set at once, and at latency 8 every refill ends inside the
+  // mask, so all of them wait together. After each issue the slot must issue
+  // the next type in port order that still holds an event.
+  task automatic types_take_turns();
+    localparam int FLOW = 13;
+    logic [3:0] sets [5] = '{4'b1111, 4'b0101, 4'b1011, 4'b0110, 4'b1100};
+    string label;
+    int errors_before;
+    int held [TYPES];
+    int previous;
+    int expected;
+    longint at;
+    string order;
+
+    label = "types take turns within a slot";
+    errors_before = errors;
+    send(T_NET, FLOW);
+    drain();
+    foreach (sets[i]) begin
+      record_start();
+      at = cycle + 4;
+      for (int t = 0; t < TYPES; t++) begin
+        held[t] = 0;
+        if (!sets[i][t]) continue;
+        send(t, FLOW, at);
+        send(t, FLOW, at + 1);
+        held[t] = 2;
+      end
+      drain();
+      record_check($sformatf("%s, types %b", label, sets[i]));
+
+      previous = -1;
+      order = "";
+      foreach (issue_record[k]) begin
+        if (issue_record[k].flow != FLOW) continue;
+        if (previous >= 0) begin
+          expected = -1;
+          for (int step = 1; step <= TYPES && expected < 0; step++)
+            if (held[(previous + step) % TYPES] > 0) expected = (previous + step) % TYPES;
+          if (issue_record[k].port != expected)
+            fail($sformatf("%s, types %b: port %0d issued at edge %0d after port %0d, expected port %0d",
+                           label, sets[i], issue_record[k].port, issue_record[k].clock_edge, previous, expected));
+        end
+        held[issue_record[k].port]--;
+        previous = issue_record[k].port;
+        order = {order, $sformatf(" %0d", previous)};
+      end
+      $display("%s, types %b: ports in issue order%s", label, sets[i], order);
+    end
+    case_end(label, errors_before);
+  endtask
+
   task automatic test_peak();
     longint at;
     int flows [$];
@@ -1145,6 +1370,12 @@ module evs_tb;
     $display("FIGURE peak_issues %0d", peak);
     if (peak < 4) fail($sformatf("peak %0d issues in a cycle, expected 4", peak));
     check_counters();
+
+    // arbitration
+    fairness_within_type();
+    types_take_turns();
+    check_counters();
+    check_settled();
   endtask
 
   // Flow B, which waits behind the resident flow A, gets a network and a
@@ -1873,6 +2104,238 @@ module evs_tb;
                      misses_after - misses_before));
   endtask
 
+  // edges from a reference, or -1 for an event that was not seen
+  function automatic longint since(input longint seen_edge, input longint reference);
+    return (seen_edge < 0) ? -1 : seen_edge - reference;
+  endfunction
+
+  // DR-16. After a clk reset the list of slot 6 is in tag order. Flow 6 is
+  // resident and never idle, and flows 38, 70, 102 and 134, which are ahead
+  // of flow 166 in that order, wait with two events on each type but the
+  // application type, which keeps flow 6 busy. Flow 166 then becomes full
+  // on the network port, and its stall drains the slot again and again. The
+  // four earlier flows must come in first, in order, each within one drain
+  // bound of the one before, and flow 166 after them.
+  task automatic drain_behind_waiting_flows();
+    localparam int SLOT = 6;
+    localparam int AHEAD = 4;
+    string label;
+    int errors_before;
+    int resident;
+    int full;
+    int earlier [AHEAD];
+    longint first_issue [AHEAD + 1];
+    longint handled;
+    longint at;
+    longint third;
+    longint start;
+    longint bound;
+    longint turn;
+    int previous;
+    int flow;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+
+    label = "drain with four busy waiting flows ahead of a full one (DR-16)";
+    errors_before = errors;
+    resident = SLOT;
+    full = SLOT + (AHEAD + 1) * SLOTS;
+    for (int i = 0; i < AHEAD; i++) earlier[i] = SLOT + (i + 1) * SLOTS;
+
+    empty_slots();
+    register_write(ADDR_WAIT_LIMIT, 32'd0);
+    counter_read(ADDR_STALL + 12'(4 * T_NET), stall_before);
+    record_start();
+
+    // The resident flow holds two application events and gets the next one at
+    // each of its issues, so it never goes idle until the stall drains it.
+    send(T_APP, resident);
+    send(T_APP, resident);
+    wait_issue(T_APP, resident, cycle, 100, handled);
+    send(T_APP, resident);
+    at = cycle + 4;
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < AHEAD; i++) begin
+        send(T_NET, earlier[i], at);
+        send(T_TMR, earlier[i], at);
+        send(T_FBK, earlier[i], at);
+      end
+    end
+
+    // after the earlier flows' events have passed the miss path
+    for (int k = 0; k < 3; k++) send(T_NET, full, at + 80);
+
+    while (accepted[T_NET] < 2 * AHEAD + 3 || send_flow[T_NET].size() != 0 || presenting[T_NET]) begin
+      @(posedge clk);
+      if (last_issue[T_APP][resident] > handled) begin
+        handled = last_issue[T_APP][resident];
+        send(T_APP, resident);
+      end
+    end
+    third = last_transfer[T_NET];
+
+    // each flow's first issue after the full flow's third transfer
+    for (int i = 0; i <= AHEAD; i++) first_issue[i] = -1;
+    bound = longint'(AHEAD + 1) * DRAIN_BOUND + MISS_PATH + GRANT_TO_ISSUE;
+    start = cycle;
+    while (first_issue[AHEAD] < 0 && cycle - start < bound + 200) begin
+      @(posedge clk);
+      for (int i = 0; i <= AHEAD; i++) begin
+        flow = (i < AHEAD) ? earlier[i] : full;
+        for (int t = 0; t < TYPES; t++)
+          if (first_issue[i] < 0 && last_issue[t][flow] > third) first_issue[i] = last_issue[t][flow];
+      end
+    end
+
+    $display("%s: after the full flow's third transfer, first issues of flows %0d, %0d, %0d, %0d and %0d at %0d, %0d, %0d, %0d and %0d",
+             label, earlier[0], earlier[1], earlier[2], earlier[3], full,
+             since(first_issue[0], third), since(first_issue[1], third), since(first_issue[2], third),
+             since(first_issue[3], third), since(first_issue[AHEAD], third));
+    previous = -1;
+    for (int i = 0; i <= AHEAD; i++) begin
+      flow = (i < AHEAD) ? earlier[i] : full;
+      if (first_issue[i] < 0 && first_issue[AHEAD] >= 0) begin
+        fail($sformatf("%s: flow %0d had not come in when the full flow %0d did", label, flow, full));
+        continue;
+      end
+      if (first_issue[i] < 0) begin
+        fail($sformatf("%s: flow %0d did not come in within %0d cycles of the full flow's third transfer", label,
+                       flow, bound + 200));
+        continue;
+      end
+      turn = (previous < 0) ? first_issue[i] - third : first_issue[i] - first_issue[previous];
+      if (previous >= 0 && turn < 0)
+        fail($sformatf("%s: flow %0d came in before flow %0d, which left the slot earlier", label,
+                       flow, earlier[previous]));
+      else if (turn > DRAIN_BOUND + ((previous < 0) ? MISS_PATH + GRANT_TO_ISSUE : GRANT_TO_ISSUE))
+        fail($sformatf("%s: flow %0d came in %0d cycles after %s, bound %0d", label, flow, turn,
+                       (previous < 0) ? "the stall began" : "the flow before", DRAIN_BOUND));
+      previous = i;
+    end
+    if (first_issue[AHEAD] >= 0 && first_issue[AHEAD] - third > bound)
+      fail($sformatf("%s: the full flow's stall lasted %0d cycles, bound %0d", label, first_issue[AHEAD] - third, bound));
+
+    drain();
+    record_check(label);
+    counter_read(ADDR_STALL + 12'(4 * T_NET), stall_after);
+    $display("%s: STALL[net] rose by %0d", label, stall_after - stall_before);
+    if (stall_after == stall_before || longint'(stall_after - stall_before) > longint'(AHEAD + 1) * DRAIN_BOUND)
+      fail($sformatf("%s: STALL[net] rose by %0d, expected 1 to %0d", label, stall_after - stall_before,
+                     longint'(AHEAD + 1) * DRAIN_BOUND));
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_0100);
+    check_counters();
+    check_settled();
+    case_end(label, errors_before);
+  endtask
+
+  // A flow waits behind a resident flow that never goes idle, with the age
+  // rule off, for more than 65,535 cycles, while the network port keeps ten
+  // other slots issuing about one event per cycle. MAX_WAIT must follow the
+  // wait up to 0xFFFF and hold there, and the network counters must count on
+  // past 65,535. The age then exceeds any limit, so a limit of 0xFFFF, like
+  // one of 16, must drain the slot.
+  task automatic wait_past_counter_range();
+    localparam int RESIDENT = 1;
+    localparam int WAITING = RESIDENT + SLOTS;
+    localparam longint READ_EVERY = 2000;
+    localparam longint PAST = 65536;
+    string label;
+    int errors_before;
+    longint transfer;
+    longint elapsed;
+    longint now;
+    longint low;
+    longint written;
+    longint bound;
+    logic [31:0] value;
+    bit saturated_seen;
+    bit counter_seen;
+
+    label = "wait age and counters past 65,535";
+    errors_before = errors;
+    register_write(ADDR_WAIT_LIMIT, 32'd0);
+    send(T_APP, RESIDENT);
+    for (int s = 2; s < 12; s++) send(T_NET, s);
+    drain();
+
+    rotation[T_APP].delete();
+    rotation[T_APP].push_back(RESIDENT);
+    rotation[T_NET].delete();
+    for (int s = 2; s < 12; s++) rotation[T_NET].push_back(s);
+    offer_percent = 100;
+    generated[T_APP] = 0;
+    generated[T_NET] = 0;
+    generator[T_APP] = TRAFFIC_ROTATION;
+    generator[T_NET] = TRAFFIC_ROTATION;
+    cycles(50);
+    send(T_TMR, WAITING);
+    wait_transfer(T_TMR, cycle, transfer);
+
+    saturated_seen = 1'b0;
+    counter_seen = 1'b0;
+    while (!(saturated_seen && counter_seen && cycle - transfer > PAST + 2 * READ_EVERY)) begin
+      cycles(int'(READ_EVERY));
+
+      // the age counts from the end of the miss path and is read a few cycles late
+      register_read(ADDR_MAX_WAIT, value);
+      elapsed = cycle - transfer;
+      low = elapsed - MISS_PATH - COUNT_LAG;
+      if (low > 32'hFFFF) low = 32'hFFFF;
+      if (longint'(value[15:0]) > elapsed || longint'(value[15:0]) < low)
+        fail($sformatf("%s: MAX_WAIT %0d, %0d cycles after the transfer of the only waiting event, expected %0d to %0d",
+                       label, value[15:0], elapsed, low, elapsed));
+      if (value[15:0] == 16'hFFFF && !saturated_seen) begin
+        saturated_seen = 1'b1;
+        $display("%s: MAX_WAIT reads 0xFFFF %0d cycles after the transfer of the waiting event", label, elapsed);
+      end
+
+      register_read(ADDR_ISSUED + 12'(4 * T_NET), value);
+      now = issued[T_NET];
+      if (longint'(value) > now || longint'(value) + COUNT_LAG + 2 < now)
+        fail($sformatf("%s: ISSUED[net] reads %0d with %0d issues seen", label, value, now));
+      register_read(ADDR_ACCEPTED + 12'(4 * T_NET), value);
+      now = accepted[T_NET];
+      if (longint'(value) > now || longint'(value) + COUNT_LAG + 2 < now)
+        fail($sformatf("%s: ACCEPTED[net] reads %0d with %0d transfers seen", label, value, now));
+      if (longint'(value) >= PAST && !counter_seen) begin
+        counter_seen = 1'b1;
+        $display("%s: ACCEPTED[net] reads %0d", label, value);
+      end
+      if (cycle - transfer > 4 * PAST) begin
+        fail($sformatf("%s: MAX_WAIT or the counters did not pass 65,535", label));
+        break;
+      end
+    end
+    if (last_issue[T_TMR][WAITING] > transfer)
+      fail($sformatf("%s: the waiting flow came in at edge %0d with the age rule off", label, last_issue[T_TMR][WAITING]));
+
+    // limits at and below the saturated age
+    bound = EFFECT_DELAY + DRAIN_BOUND + MISS_PATH + GRANT_TO_ISSUE;
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_FFFF);
+    written = cycle;
+    while (last_issue[T_TMR][WAITING] <= transfer && cycle - written < bound) @(posedge clk);
+    if (last_issue[T_TMR][WAITING] <= transfer) begin
+      fail($sformatf("%s: wait limit 65,535 written by edge %0d, and the slot, waiting since the transfer at edge %0d, did not drain within %0d cycles",
+                     label, written, transfer, bound));
+      register_write(ADDR_WAIT_LIMIT, 32'd16);
+      written = cycle;
+      while (last_issue[T_TMR][WAITING] <= transfer && cycle - written < bound) @(posedge clk);
+      if (last_issue[T_TMR][WAITING] <= transfer)
+        fail($sformatf("%s: with a wait limit of 16 the slot did not drain within %0d cycles", label, bound));
+    end
+    $display("%s: the waiting event issued %0d cycles after the wait limit write", label,
+             last_issue[T_TMR][WAITING] - written);
+
+    stop_traffic();
+    drain(6000);
+    register_write(ADDR_WAIT_LIMIT, 32'h0000_0100);
+    check_counters();
+    $display("%s: ACCEPTED[net] %0d and ISSUED[net] %0d at the end", label, accepted[T_NET], issued[T_NET]);
+    if (issued[T_NET] < PAST) fail($sformatf("%s: only %0d network issues", label, issued[T_NET]));
+    check_settled();
+    case_end(label, errors_before);
+  endtask
+
   task automatic test_drain();
     int waiting;
     longint start;
@@ -1881,6 +2344,9 @@ module evs_tb;
     logic [31:0] stall;
     logic [31:0] value;
     longint age_limit;
+
+    // the waits past 65,535 cycles
+    max_cycles = 200000;
 
     // a full waiting flow behind a resident flow that is never idle
     register_write(ADDR_WAIT_LIMIT, 32'd0);
@@ -1962,6 +2428,9 @@ module evs_tb;
     register_write(ADDR_WAIT_LIMIT, 32'h0000_0100);
     check_counters();
     check_settled();
+
+    drain_behind_waiting_flows();
+    wait_past_counter_range();
   endtask
 
   task automatic test_regs();
