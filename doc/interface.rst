@@ -137,7 +137,9 @@ A resident flow that keeps receiving events never becomes idle. A slot is theref
 drained when a waiting flow of that slot stalls a port because it is full, or when
 the slot's wait age exceeds ``WAIT_LIMIT`` cycles (a limit of 0 turns the age rule
 off). A slot's wait age counts the cycles for which the slot has had waiting flows
-since it last had none or last took a flow in. While a slot drains, events for its
+since it last had none or last took a flow in. The age stops at 0xFFFF, and an age of
+0xFFFF exceeds every limit, so a limit of 0xFFFF drains the slot after 65,535 cycles
+rather than 65,536. While a slot drains, events for its
 resident flow are not taken from the skids, so they stall their ports, the resident
 flow issues what it holds and then leaves the slot, and the waiting flow that left
 the slot earliest comes in. The events that were held back for the old flow then

@@ -528,7 +528,9 @@ module evs_swap
       end
     end
 
-    assign drain_age[s] = wait_limit != '0 && age_q[s] > wait_limit;
+    // A saturated age stands for every longer wait, so it exceeds any limit,
+    // 0xFFFF included.
+    assign drain_age[s] = wait_limit != '0 && (age_q[s] > wait_limit || age_q[s] == '1);
   end
 
   // longest wait, as a tree of comparisons registered after every two
