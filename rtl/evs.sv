@@ -193,7 +193,6 @@ module evs
   logic [SLOTS-1:0] swap_hold;
   logic [SLOT_W-1:0] swap_slot;
   logic swap_start;
-  logic swap_abort;
   logic swap_commit;
   logic [TAG_W-1:0] swap_tag;
   logic [TYPES-1:0][1:0] swap_count;
@@ -229,7 +228,6 @@ module evs
     .swap_hold        (swap_hold),
     .swap_slot        (swap_slot),
     .swap_start       (swap_start),
-    .swap_abort       (swap_abort),
     .swap_commit      (swap_commit),
     .swap_tag         (swap_tag),
     .swap_count       (swap_count),
@@ -367,7 +365,6 @@ module evs
     .swap_hold       (swap_hold),
     .swap_slot       (swap_slot),
     .swap_start      (swap_start),
-    .swap_abort      (swap_abort),
     .swap_commit     (swap_commit),
     .swap_tag        (swap_tag),
     .swap_count      (swap_count),

@@ -48,7 +48,6 @@ module evs_slot_ctrl
   input  logic [SLOT_W-1:0]                   swap_slot,
   input  logic [SLOTS-1:0]                    swap_hold,
   input  logic                                swap_start,
-  input  logic                                swap_abort,
   input  logic                                swap_commit,
   input  logic [TAG_W-1:0]                    swap_tag,
   input  logic [TYPES-1:0][1:0]               swap_count,
@@ -322,8 +321,6 @@ module evs_slot_ctrl
         // swap and drain
         if (swap_start && this_swap) begin
           swapping_q[s] <= 1'b1;
-        end else if (swap_abort && this_swap) begin
-          swapping_q[s] <= 1'b0;
         end
         if (drain_request && valid_q[s] && !swapping_q[s]) begin
           draining_q[s] <= 1'b1;

@@ -40,7 +40,6 @@ module evs_swap
   output logic [SLOTS-1:0]                swap_hold,
   output logic [SLOT_W-1:0]               swap_slot,
   output logic                            swap_start,
-  output logic                            swap_abort,
   output logic                            swap_commit,
   output logic [TAG_W-1:0]                swap_tag,
   output logic [TYPES-1:0][1:0]           swap_count,
@@ -130,7 +129,6 @@ module evs_swap
   logic [FPS-1:0][TAG_W-1:0] list_row_q;
   logic [FPS-1:0] pending_row_q;
   logic [TAG_W:0] length_q;
-  logic found;
   logic [TAG_W-1:0] found_tag;
   logic [TAG_W-1:0] found_index;
   logic [TAG_W-1:0] swap_tag_q;
@@ -367,12 +365,10 @@ module evs_swap
   end
 
   always_comb begin
-    found = 1'b0;
     found_tag = '0;
     found_index = '0;
     for (int e = FPS - 1; e >= 0; e--) begin
       if ((TAG_W + 1)'(e) < length_q && pending_row_q[list_row_q[e]]) begin
-        found = 1'b1;
         found_tag = list_row_q[e];
         found_index = TAG_W'(e);
       end
@@ -411,9 +407,6 @@ module evs_swap
                      || (macro_stage_q.valid && macro_stage_q.slot == swap_slot_q)
                      || (merge_stage_q.valid && merge_stage_q.slot == swap_slot_q)
                      || (write_stage_valid_q && write_stage_slot_q == swap_slot_q);
-
-  assign swap_abort = state_q == SWAP_SEARCH
-                   && (!found || (slot_valid[swap_slot_q] && !slot_idle[swap_slot_q]));
 
   // The counts read comes with a lane clear, which needs the write port, so
   // it waits for a cycle in which the merge stage does not write.
@@ -465,14 +458,10 @@ module evs_swap
           end
         end
         SWAP_SEARCH: begin
-          if (swap_abort) begin
-            state_q <= SWAP_IDLE;
-          end else begin
-            state_q <= SWAP_COUNTS;
-            read_request_q <= '1;
-            read_wait_q <= '1;
-            counts_ready_q <= 1'b0;
-          end
+          state_q <= SWAP_COUNTS;
+          read_request_q <= '1;
+          read_wait_q <= '1;
+          counts_ready_q <= 1'b0;
         end
         SWAP_COUNTS: begin
           if (counts_op) begin
