@@ -450,7 +450,7 @@ model:
 # layout, and the project's own checks with their self-tests.
 .PHONY: signoff
 signoff: all
-	signoff run signoff/evs.toml
+	signoff run signoff/evs.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks checks-selftest
 
 # Supply feed sensitivity: the static drop with the chip feeding every other
@@ -477,4 +477,5 @@ $(FLOW)/cells/%.tsv: $(FLOW)/%/evs.odb flow/cell_dump.tcl
 
 $(FLOW)/cells/classes.rpt: $(foreach stage,$(CELL_STAGES),$(FLOW)/cells/$(stage).tsv) flow/cell_classes.py $(FLOW)/synth/evs.v
 	python3 flow/cell_classes.py $(FLOW)/synth/evs.v $(foreach stage,$(CELL_STAGES),$(stage)=$(FLOW)/cells/$(stage).tsv) > $@
+
 
