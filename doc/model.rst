@@ -7,7 +7,8 @@ The protocol is checked with two small Murphi models, which come before the swap
 miss-path and backlog RTL. The message model follows the messages between ingress, slot
 control, the backlog macros and swap control in any order. The pipeline model follows
 one slot cycle by cycle, with its tables and only the holds and stalls of the
-specification. Both are in ``model/`` and are checked with Rumur.
+specification. It is checked with the A-step macro order and again with the B-step
+order. Both models are in ``model/`` and are checked with Rumur.
 
 Running them
 ------------
@@ -17,11 +18,16 @@ Running them
 it under a five-minute limit. The make fails when the verifier reports an error or a
 deadlock, does not print "No error found", or runs out of time. Build files and logs go
 to ``build/model/``. Rumur is the Debian package ``rumur`` (version 2025.02.02 here).
+The pipeline model runs twice, as written (A-step order) and as the copy
+``evs_pipeline-on-REFILL_FIRST`` with the B-step order.
 
 ``make -C model fixes`` checks the checks. It copies a model with one or more switches
-turned off, and requires each copy to fail. It also runs the two copies that we found
-to pass (``DR2_FIX`` off, ``IDLE_RETEST`` off), and requires them to pass. These runs
-take about ten minutes and are not part of ``make model``.
+turned off, and requires each copy to fail. A copy is named after its switches, so
+``evs_pipeline-on-REFILL_FIRST-no-REFILL_HOLD`` is the B-step model without the
+enqueue hold. It also runs the copies that we found to pass (``DR2_FIX`` off,
+``IDLE_RETEST`` off, and in the B-step model ``SKID_THRESHOLD`` off, alone and with
+``REFILL_HOLD``), and requires them to pass. These runs take about 10 minutes with
+``make -j2`` (four threads) and are not part of ``make model``.
 
 Both models use the same sizes: one slot, two flows of that slot (``SLOTS`` apart, so
 they share a backlog bank) and two types. The second type is needed for the drain,
@@ -55,13 +61,16 @@ Checks
        head at issue, is an error. A resident count of 1 or 2 has its head in the head
        register or being refilled, and a count of 2 has its second event in position 1.
    * - order
-     - Per flow and type the issued event is always the oldest owed one.
+     - Per flow and type the issued event is always the oldest owed one. In the
+       pipeline model a refill read of an empty position 1 is an error, and so is a
+       position-1 write granted while the refill of its slot and type waits for its
+       read, so a refill and a write to one row never pass each other.
    * - deadlock
      - Rumur's deadlock check in both models. In the pipeline model, a flow that holds
        events must issue one within 40 cycles, against any input sequence, and a swap
-       read may be refused its macro in at most 3 cycles in a row. In the message
-       model, once a waiting flow is found full, the resident flow of its slot must not
-       have one more event accepted before the swap.
+       read or a refill read may be refused its macro in at most 3 cycles in a row. In
+       the message model, once a waiting flow is found full, the resident flow of its
+       slot must not have one more event accepted before the swap.
    * - messages
      - In the message model every receive asserts that its state expects the message,
        and every send asserts that its channel is empty.
@@ -140,8 +149,9 @@ follows the pipelines of the specification (section Pipelines) as below.
      - The grant pops at the edge, loads the countdown with L - 1 and sets the issue
        stage, which reads the head register in the next cycle.
    * - refill
-     - Requested at the pop, read when the macro grants it (after another slot's write,
-       an enqueue write and the miss-path write), written into the head one edge later.
+     - Requested at the pop, read when the macro grants it, and written into the head
+       one edge later. The miss-path write and another slot's access go ahead of it,
+       and so does an enqueue write in the A-step order.
    * - miss path
      - Entry with the counts and row read, merge in the holding area, write back of
        row and counts lane. The skid entry leaves at the write back. A full flow is
@@ -162,24 +172,81 @@ five-minute limit (see Results). The model assumes that other slots take a macro
 most every other cycle, except while this slot's swap reads its rows. Then another slot
 may take the macro of the row being read in every cycle, which is the case that the
 swap read's age is for. Without the gap at other times, writes of other slots could
-take a macro in every cycle and hold a refill of this slot without limit. That is the
-A-step order, which the B-step changes, so the gap stays as an assumption.
+take a macro in every cycle and hold a refill of this slot without limit, which is the
+A-step's refill starvation. The B-step order needs less of this assumption (see
+below).
 
 A skid entry that empties in a cycle can take a new event in that cycle, so one entry
 gives the arrival pattern of the four-entry skid. The model shortens the miss path to
 three stages and the swap to one step per type. The design asks for all four row reads
 at once, each with its own age, so the model's swap waits longer than the design's. It
-leaves out the latency of the counts macro, the sweep, resets, the B-step order and the
-slot round robin of other slots. Other slots' miss-path events are not modelled, so
-neither are the miss-path writes that may still pass an aged swap read, nor the hold
-that keeps new miss-path events off its macro (the slot's own miss-path events are held
-for the whole swap).
+leaves out the latency of the counts macro, the sweep, resets and the slot round robin
+of other slots. Other slots' miss-path events are not modelled, so neither are the
+miss-path writes that may still pass an aged swap read, nor the hold that keeps new
+miss-path events off its macro (the slot's own miss-path events are held for the whole
+swap).
+
+B-step order
+~~~~~~~~~~~~
+
+The switch ``REFILL_FIRST`` gives the B-step order of the specification (section
+B-step). A refill read goes ahead of an enqueue write on its macro while the skid of
+its type holds two events or fewer, and behind it while the skid holds three or four.
+The model's skid has one entry, so the count that the select follows is not in the
+model. The select is an input instead, chosen freely in every cycle in which it decides
+an outcome, that is, in every cycle in which a refill of this slot waits for its read.
+This covers every sequence of selects, including some that a four-entry skid cannot
+produce.
+
+With the switch on, another slot's access is either a write or a refill read. Its
+refill read keeps the gap, which stands for the round robin in which the design takes
+the waiting refills of a bank. Its write comes from the port's oldest event, and this
+slot's event in the model's skid is looked up at once, so it stands for the oldest
+event. The write therefore cannot come in a cycle in which this slot has an event in
+the skid of that type. With the skid at two events or fewer the write goes behind any
+refill and may come in every cycle. With three or four it goes ahead of a waiting
+refill, and the gap holds for it as in the A-step. A write that goes behind the refills
+and finds no event of this slot at its port can only refuse a swap read. In any other
+cycle it leads to the same state as no access, so the search skips it there.
+
+The B-step model reaches exactly the 1,255,885 states of the A-step model and passes
+every check. For one slot, a write of another slot that loses to this slot's refill
+leaves the same state as a cycle without it, and another slot's refill read can do all
+that the A-step's access of another slot did. The B-step order therefore reaches no
+state that the A-step model does not, and the DR-1 commit rules, the order of a row's
+refill and write, the event counts and the progress bounds hold under it. What changes
+is the assumption about other slots. The A-step model needs the gap for all their
+accesses, the B-step model only for their refill reads and for their writes in cycles
+with three or four events in the skid.
+
+Three copies show what the select does (see Fixes removed).
+
+* With the select tied low (``REFILL_SELECT`` off), which is the A-step order under
+  the B-step's assumption, writes of other slots hold a refill back in every cycle, and
+  the refill's bound fails.
+* With the select tied high (``SKID_THRESHOLD`` off), the model passes with the same
+  states and rules fired as the B-step model. Ownership, data, order and progress do
+  not see the threshold. It bounds the wait of an enqueue write that loses, which the
+  one-entry skid cannot show.
+* Without the enqueue hold (``REFILL_HOLD`` off) the B-step model fails, and the copy
+  with the select tied high passes. The hold is needed because a skid of three
+  or four events puts a write first again while a refill waits.
+
+The B-step model leaves out the skid count (the select is free), the order of this
+slot's and other slots' events in a four-entry skid, the round robin of the refill
+request register (the gap stands for it) and the bound on a losing write. A port that
+sends one event per cycle into one macro keeps its skid at three events, and the
+specification states that refills then wait as in the A-step until the port pauses
+(section B-step). The gap for writes with three or four events in the skid excludes
+that case from the model.
 
 Results
 -------
 
-Both runs are from ``make -C model`` (Rumur 2025.02.02, ``cc -O2 -mcx16``, 2
-threads) on this machine.
+The three runs are from one ``make -C model`` (Rumur 2025.02.02, ``cc -O2 -mcx16``, 2
+threads) on this machine, while other jobs kept its cores busy. Before the B-step
+switch and the refill's bound were added, the pipeline model took 200 s for the same
+states and rules fired in an earlier run, and 232 s under load like this one.
 
 .. list-table::
    :header-rows: 1
@@ -194,12 +261,17 @@ threads) on this machine.
      - no error
      - 9,552,524
      - 54,093,748
-     - 148 s
-   * - pipeline
+     - 163 s
+   * - pipeline, A-step order
      - no error
      - 1,255,885
      - 28,516,113
-     - 200 s
+     - 230 s
+   * - pipeline, B-step order
+     - no error
+     - 1,255,885
+     - 29,714,463
+     - 254 s
 
 The first pipeline model had a separate head-write cycle, no other slots and Rumur's
 ``liveness`` property. Its search took 29 minutes for 11.76 million states, and the
@@ -213,12 +285,20 @@ behind a fill, a drain and its own swap. The bound is now 40. With the design's 
 8 and a bound of 56 the model also passes, but the search takes 494 s for 3,386,625
 states, so ``make model`` runs the age of 4.
 
+The refill's bound of 3 cycles is the least that the A-step model passes. With 2 it
+fails on a refill refused by another slot's access, then by a miss-path write already
+under way, then by another slot's access again. No new miss-path event enters a macro
+at which a refill waits, and the gap keeps other slots to every other cycle. The bound
+adds no state to either search.
+
 Fixes removed
 ~~~~~~~~~~~~~
 
-Each switch is a constant at the top of its model. ``make -C model fixes`` gave these
-results, except for the ``POP_HOLD`` copy, which is not in its list and was run alone
-with the same time limit.
+Each switch is a constant at the top of its model. ``make -j2 -C model fixes`` gave
+these results, two searches at a time, except for the ``POP_HOLD`` copy, which is not in
+its list and was run alone with the same time limit. In the model column, B-step is the
+pipeline model with ``REFILL_FIRST`` on. The states at the first failure vary from run
+to run, because two threads share the search.
 
 .. list-table::
    :header-rows: 1
@@ -231,77 +311,106 @@ with the same time limit.
    * - ``DR1_FIX``
      - pipeline
      - a counted head is in the head or being refilled
-     - 2,442, 0.2 s
+     - 2,657, 0.3 s
    * - ``DR2_FIX`` and ``IDLE_RETEST``
      - pipeline
      - every event held in exactly one place
-     - 213,124, 22 s
+     - 316,700, 39 s
    * - ``DR3_FIX``
      - pipeline
      - every event held in exactly one place
-     - 664, 0.1 s
+     - 1,076, 0.1 s
    * - ``DR4_FIX`` and ``FOREIGN``
      - pipeline
      - a flow holds events and issues none
-     - 345,893, 23 s
+     - 412,019, 31 s
    * - ``MISS_WAIT``
      - pipeline
      - every event held in exactly one place
-     - 543, 0.1 s
+     - 502, 0.1 s
    * - ``REFILL_HOLD``
      - pipeline
-     - a second event sits in position 1
-     - 74,696, 6 s
+     - a write to position 1 passes the refill read of its row
+     - 50,479, 5 s
    * - ``SWAP_AGE``
      - pipeline
      - a swap read waits without limit
-     - 1,740, 0.1 s
+     - 776, 0.1 s
+   * - ``FOREIGN_GAP``
+     - pipeline
+     - a refill read waits without limit
+     - 100,560, 11 s
    * - ``DR3_FIX``
      - messages
      - every event held in exactly one place
-     - 1,062, 0.0 s
+     - 694, 0.0 s
    * - ``DR4_FIX``
      - messages
      - the resident flow is not fed while a waiting flow is full
-     - 395,849, 3.9 s
+     - 385,916, 4.2 s
    * - ``MISS_RECHECK``
      - messages
      - resident flow keeps no counts lane
-     - 634, 0.0 s
+     - 1,969, 0.0 s
    * - ``WRITE_ORDER``
      - messages
      - read of an undefined value in the refill read of position 1
-     - 2,469, 0.0 s
+     - 1,219, 0.0 s
+   * - ``REFILL_SELECT``
+     - B-step
+     - a refill read waits without limit
+     - 30,752, 3 s
+   * - ``REFILL_HOLD``
+     - B-step
+     - a write to position 1 passes the refill read of its row
+     - 161,980, 20 s
+   * - ``FOREIGN_GAP``
+     - B-step
+     - a refill read waits without limit
+     - 84,588, 9 s
    * - ``DR2_FIX``
      - pipeline
      - no error (the idle re-test catches the case)
-     - 1,304,547, 206 s
+     - 1,304,547, 232 s
    * - ``IDLE_RETEST``
      - pipeline
      - no error (the start rule prevents the case)
-     - 1,255,885, 195 s
+     - 1,255,885, 225 s
+   * - ``SKID_THRESHOLD``
+     - B-step
+     - no error, with the rules fired of the B-step model (29,714,463)
+     - 1,255,885, 239 s
+   * - ``SKID_THRESHOLD`` and ``REFILL_HOLD``
+     - B-step
+     - no error (refills always go first, so no write passes one)
+     - 1,255,885, 254 s
    * - ``POP_HOLD``
      - pipeline
      - no data error, but a waiting flow waits past the 40-cycle bound
-     - 1,403,959, 216 s
+     - 1,410,675, 238 s
 
 The DR-4 copy also drops the other slots' accesses, because with them the search
 passed the time limit before the starving flow reached the bound. DR-5 to DR-10 concern
-rates, wires, timing, spares and the B-step, which these models do not cover.
+rates, wires, timing, spares and the B-step's hooks, which these models do not cover.
+The B-step order is covered by the B-step copy of the pipeline model. Its select is
+free in every cycle, so it also covers a select that lags the skid by a cycle (DR-28),
+as far as ownership, data, order and progress go.
 
-With ``FOREIGN_GAP`` off, other slots may take a macro in every cycle at any time, and a
-refill can then wait without limit. This is the A-step behaviour that the B-step
-changes. With the swap read's age in place, this search had neither failed nor finished
-after 600 s (about 3.2 million states), so the case is not shown, and the variant is not
-in ``make -C model fixes``.
+With ``FOREIGN_GAP`` off, other slots may take a macro in every cycle at any time. In
+the A-step model their writes then hold a refill back without limit, which is the
+refill starvation that the B-step changes. Before the model had a bound on the refill's
+wait, this search had neither failed nor finished after 600 s (about 3.2 million
+states), and now the bound fails at once. The B-step model also fails without the gap,
+with another slot's refill read in every cycle, which the round robin of the refill
+request register rules out in the design.
 
 Decisions the models forced
 ---------------------------
 
-Items 1 to 4, 7, 9, 10 and 12 to 14 agree with the specification (sections Pipelines,
-Slot control commit rules, Swap and drain, and Macro arbitration). Items 5, 6 and 8 are
-decisions that the specification does not yet state, and item 11 is a difference
-between the plan and the specification.
+Items 1 to 4, 7, 9, 10 and 12 to 15 agree with the specification (sections Pipelines,
+Slot control commit rules, Swap and drain, Macro arbitration and B-step). Items 5, 6
+and 8 are decisions that the specification does not yet state, and item 11 is a
+difference between the plan and the specification.
 
 1. A pop and a position-1 enqueue of the same slot and type at one edge leave refill
    pending, and the refill returns the new event as the next head (DR-1). The enqueue
@@ -355,6 +464,12 @@ between the plan and the specification.
     everything but a miss-path write. No new miss-path event enters on that macro
     meanwhile, so only writes already in the miss path can pass it. The count restarts
     at the grant (DR-25, ``SWAP_AGE``). The model checks the rule with an age of 4.
+15. The B-step order keeps the enqueue hold of item 3. While a refill of the slot and
+    type waits for its read, a cycle with three or four events in the skid puts an
+    enqueue write first again, and without the hold that write replaces the event in
+    position 1 before the read takes it. A select that put refills first in every
+    cycle would make the hold redundant in the model, but the specification keeps the
+    threshold, which bounds the wait of a write that loses.
 
 Counterexamples and their resolution
 ------------------------------------
@@ -385,6 +500,26 @@ these counterexamples.
 * Refill overtaken by a write (decision 2), ``WRITE_ORDER`` off. A pop from count 2
   follows a position-1 enqueue, and the refill read reaches the row before the write.
   Resolved by the timing of rule 6 of the commit rules.
+
+The B-step copies give two more.
+
+* Refill behind other slots' writes, select tied low (``REFILL_SELECT`` off). Flow 0
+  is filled into the empty slot with one network event, while a second network event
+  waits at the port. The first grant pops the head, and in the same cycle the
+  second event is written to position 1, which raises the refill (DR-1). No event of
+  flow 0 is left at the network port, so the port's skid holds two events or fewer,
+  and other slots' position-1 writes take the network macro in the next three cycles,
+  then another slot's refill read in the fourth. With the select low every write goes
+  ahead of the refill, which is refused four times in a row. With the select connected
+  the writes wait behind the refill, which is read in the first of those cycles.
+* Write ahead of a waiting refill, hold removed (``REFILL_HOLD`` off). Flow 0 is filled
+  with two network events, so its count is 2, and its first grant raises a refill.
+  Another slot's refill read and then flow 1's miss-path write take the network macro,
+  so the refill waits. A third network event of flow 0 arrives with a count of 1, and
+  in the next cycle the network skid holds three events, so the select puts writes
+  first. Without the hold the event's position-1 write is granted and replaces the
+  second event before the refill has read it. With the hold the event waits in its
+  skid until the read is granted.
 
 Tests derived from the models
 -----------------------------
@@ -446,3 +581,18 @@ flow right behind it. The swap or fill must finish while the network traffic goe
 ``SWAPS`` must count it, and both events must issue, the first within the bound of the
 specification (section Macro arbitration). Repeat with the busy traffic on the timer
 port, and on bank 1 with odd slots.
+
+**Refill ahead of other slots' writes (B-step).** Give a resident flow of an even slot
+two network events. From the cycle of its first grant, send network events of flows
+of other even slots that hold one network event each, so that their position-1 writes
+meet the refill on the bank-0 network macro while the network skid holds two events or
+fewer. The second event must issue ``L`` cycles after the first, as without the writes,
+and every written event must issue in order. Repeat with the second event's write in
+the cycle of the first grant (DR-1).
+
+**Write behind a waiting refill (B-step).** Let a resident flow hold two network
+events and delay its refill read with a miss-path write to the same macro, as in the
+test of the refill delayed by a miss-path write. Send a third network event of the
+flow right after the grant, with the network skid holding three or four events, so that
+writes go first. The third event must wait in its skid until the refill read is
+granted, and all three must issue in order with their own fields.

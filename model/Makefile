@@ -9,23 +9,30 @@ CC ?= cc
 CFLAGS ?= -O2 -mcx16
 RUMUR_FLAGS := --quiet --threads $(THREADS) --pack-state off
 
-MODELS := evs_messages evs_pipeline
+# A copy named MODEL-on-A+B-no-C turns switches A and B on and C off.
+BSTEP := evs_pipeline-on-REFILL_FIRST
+MODELS := evs_messages evs_pipeline $(BSTEP)
 
 # each variant turns off the switches joined by '+'; every one must fail
 PIPELINE_FAILS := DR1_FIX DR2_FIX+IDLE_RETEST DR3_FIX DR4_FIX+FOREIGN MISS_WAIT \
-                  REFILL_HOLD SWAP_AGE
+                  REFILL_HOLD SWAP_AGE FOREIGN_GAP
 MESSAGES_FAILS := DR3_FIX DR4_FIX MISS_RECHECK WRITE_ORDER
-VARIANTS := $(PIPELINE_FAILS:%=evs_pipeline-no-%) $(MESSAGES_FAILS:%=evs_messages-no-%)
+BSTEP_FAILS := REFILL_SELECT REFILL_HOLD FOREIGN_GAP
+VARIANTS := $(PIPELINE_FAILS:%=evs_pipeline-no-%) $(MESSAGES_FAILS:%=evs_messages-no-%) \
+            $(BSTEP_FAILS:%=$(BSTEP)-no-%)
 
 # switches that the model shows to be redundant; these must still pass
 PIPELINE_HOLDS := DR2_FIX IDLE_RETEST
+BSTEP_HOLDS := SKID_THRESHOLD SKID_THRESHOLD+REFILL_HOLD
+HOLDS := $(PIPELINE_HOLDS:%=evs_pipeline-no-%) $(BSTEP_HOLDS:%=$(BSTEP)-no-%)
 
 .PHONY: all fixes clean
 .SECONDARY:
+.DELETE_ON_ERROR:
 
 all: $(MODELS:%=$(BUILD)/%.pass)
 
-fixes: $(VARIANTS:%=$(BUILD)/%.fail) $(PIPELINE_HOLDS:%=$(BUILD)/evs_pipeline-no-%.pass)
+fixes: $(VARIANTS:%=$(BUILD)/%.fail) $(HOLDS:%=$(BUILD)/%.pass)
 
 $(BUILD):
 	mkdir -p $@
@@ -46,14 +53,19 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 	grep -q "No error found" $(BUILD)/$*.log
 	grep -E "states, .* rules fired|^real" $(BUILD)/$*.log | tee $@
 
-# Variant with switches off. The copy must differ from the model, and the
-# verifier must report an error within the time limit.
+# Copy with switches turned. Each switch must exist with the other value,
+# and a variant must report an error within the time limit.
 .SECONDEXPANSION:
-$(BUILD)/%.m: $$(word 1,$$(subst -no-, ,$$*)).m | $(BUILD)
+$(BUILD)/%.m: $$(firstword $$(subst -, ,$$*)).m | $(BUILD)
 	cp $< $@
-	for s in $(subst +, ,$(word 2,$(subst -no-, ,$*))); do \
-	  sed -i "s/^  $$s: true;/  $$s: false;/" $@; \
-	  grep -q "^  $$s: false;" $@ || { echo "no switch $$s in $<"; exit 1; }; \
+	for word in $(wordlist 2,99,$(subst -, ,$(subst +, ,$*))); do \
+	  case $$word in \
+	    on) from=false; to=true ;; \
+	    no) from=true; to=false ;; \
+	    *) grep -q "^  $$word: $$from;" $@ \
+	         || { echo "no switch $$word: $$from in $<"; exit 1; }; \
+	       sed -i "s/^  $$word: $$from;/  $$word: $$to;/" $@ ;; \
+	  esac; \
 	done
 
 $(BUILD)/%.fail: $(BUILD)/%.bin

@@ -14,6 +14,7 @@ const
   SWAP_PATIENCE: 4;
   PROGRESS_BOUND: 40;
   SWAP_WAIT_BOUND: SWAP_PATIENCE - 1;
+  REFILL_WAIT_BOUND: 3;
 
   -- fixes of the design review, and the holds of the plan
   DR1_FIX: true;
@@ -26,7 +27,9 @@ const
   POP_HOLD: true;
 
   -- other slots of the bank take a macro at most every other cycle, and
-  -- without the gap in every cycle (the A-step refill starvation)
+  -- without the gap in every cycle (the A-step refill starvation). With the
+  -- B-step order the gap holds for their refill reads, and for their writes
+  -- only while the skid holds three or four events.
   FOREIGN: true;
   FOREIGN_GAP: true;
 
@@ -37,6 +40,18 @@ const
   -- a swap read goes ahead of all but the miss-path write from its
   -- SWAP_PATIENCE-th cycle of waiting
   SWAP_AGE: true;
+
+  -- B-step order: a refill read goes ahead of an enqueue write while the
+  -- type's skid holds two events or fewer
+  REFILL_FIRST: false;
+
+  -- B-step select, which follows the skid count; off, refills always go
+  -- first (a select tied high)
+  SKID_THRESHOLD: true;
+
+  -- B-step select reaches the arbiters; off, the A-step order stays (the
+  -- hook left tied low)
+  REFILL_SELECT: true;
 
 type
   type_t: 0..TYPES-1;
@@ -111,6 +126,7 @@ var
   owed: array [flow_t] of array [type_t] of value_t;
   progress: array [flow_t] of 0..PROGRESS_BOUND;
   swap_waited: 0..SWAP_WAIT_BOUND;
+  refill_waited: array [type_t] of 0..REFILL_WAIT_BOUND;
 
 function holds(f: flow_t): boolean;
 begin
@@ -159,12 +175,35 @@ end;
 
 -- While the swap reads, the access to the other macro changes nothing for
 -- this slot, so only the swap's macro is taken and the gap is not kept.
-function foreign_allowed(u: type_t): boolean;
+-- With the B-step order another slot's write comes from the port's oldest
+-- event, which is this slot's own while it has one in the skid, and it
+-- needs the gap only where it can pass a refill, with the skid above two.
+function foreign_allowed(u: type_t; reading: boolean; few: boolean): boolean;
 begin
+  if REFILL_FIRST & !reading & skid[u].used > 0 then
+    return false;
+  end;
   if FOREIGN_DURING_SWAP & phase = SWAP_READ then
     return u = step;
   end;
+  if REFILL_FIRST & !reading & few then
+    return true;
+  end;
   return !(FOREIGN_GAP & foreign_last[u]);
+end;
+
+-- arbiter select of a type's macros
+function refills_first(few: boolean): boolean;
+begin
+  return REFILL_FIRST & REFILL_SELECT & (few | !SKID_THRESHOLD);
+end;
+
+-- Behind the refills and with no event of this slot at the port, another
+-- slot's write can only refuse a swap read. Elsewhere it leads to the same
+-- state as no access, and the search skips it.
+function write_matters(u: type_t): boolean;
+begin
+  return !(REFILL_FIRST & refills_first(true)) | (phase = SWAP_READ & step = u);
 end;
 
 -- both skid heads could enter the miss path, so the pick matters
@@ -292,17 +331,20 @@ begin
     progress[f] := 0;
   end;
   swap_waited := 0;
+  for t: type_t do
+    refill_waited[t] := 0;
+  end;
   clear_miss(merge);
   clear_miss(writeback);
 end;
 
 -- One rule is one clk cycle. Every decision reads the state of the cycle
--- (registers before the edge), then the edge updates it.
-ruleset arrival0: 0..FLOWS; arrival1: 0..FLOWS; pick: type_t; other: 0..TYPES do
-rule "cycle"
-  (other = TYPES | (FOREIGN & foreign_allowed(other)))
-  & (pick = 0 | both_miss())
-==>
+-- (registers before the edge), then the edge updates it. Another slot may
+-- take the macro of type other (TYPES for none), with a refill read where
+-- other_read is set and otherwise a write. The skid of type above holds
+-- three or four events (TYPES for none), every other skid two or fewer.
+procedure cycle(arrival0: 0..FLOWS; arrival1: 0..FLOWS; pick: type_t;
+                other: 0..TYPES; other_read: boolean; above: 0..TYPES);
 var
   grant: boolean;
   granted: type_t;
@@ -312,6 +354,9 @@ var
   take_head: array [type_t] of boolean;
   take_second: array [type_t] of boolean;
   refill_read: array [type_t] of boolean;
+  wants_second: boolean;
+  few: boolean;
+  foreign_taken: boolean;
   enqueue_commit: boolean;
   miss_entry: boolean;
   miss_port: type_t;
@@ -359,8 +404,9 @@ begin
     end;
   end;
 
-  -- macro order: miss-path write, enqueue write, refill read,
-  -- miss-path read, swap read
+  -- macro order: miss-path write, aged swap read, enqueue write and
+  -- refill read (refill first in the B-step while the skid holds two
+  -- events or fewer), miss-path read, swap read
   for u: type_t do
     busy[u] := writeback.valid & writeback.port = u;
   end;
@@ -374,22 +420,15 @@ begin
     end;
   end;
 
-  -- an enqueue write or refill read of another slot on the same macro
-  for u: type_t do
-    foreign_last[u] := false;
-  end;
-  if other < TYPES then
-    if !busy[other] then
-      busy[other] := true;
-      foreign_last[other] := !(FOREIGN_DURING_SWAP & phase = SWAP_READ);
-    end;
-  end;
-
-  -- lookups of resident flows
+  -- lookups of resident flows, then per macro the two classes in the
+  -- select's order, another slot's access ahead of this slot's in its class
   enqueue_commit := false;
   for u: type_t do
+    foreign_last[u] := false;
     take_head[u] := false;
     take_second[u] := false;
+    refill_read[u] := false;
+    wants_second := false;
     if skid[u].used > 0 & !port_in_miss(u) then
       e := skid[u].entry[0];
       if holds(e.flow) & phase = SWAP_IDLE & !draining
@@ -398,19 +437,54 @@ begin
         if count[u] = 0 then
           take_head[u] := true;
           enqueue_commit := true;
-        elsif count[u] = 1 & !busy[u] then
+        elsif count[u] = 1 then
+          wants_second := true;
+        end;
+      end;
+    end;
+
+    few := u != above;
+    foreign_taken := false;
+    for pass: 0..1 do
+      if (pass = 0) = refills_first(few) then
+        if other = u & other_read & !busy[u] then
+          busy[u] := true;
+          foreign_taken := true;
+        end;
+        if refill[u] = REFILL_READ & !busy[u] then
+          refill_read[u] := true;
+          busy[u] := true;
+        end;
+      else
+        if other = u & !other_read & !busy[u] then
+          busy[u] := true;
+          foreign_taken := true;
+        end;
+        if wants_second & !busy[u] then
+          assert refill[u] != REFILL_READ
+            "a write to position 1 passes the refill read of its row";
           take_second[u] := true;
           busy[u] := true;
           enqueue_commit := true;
         end;
       end;
     end;
+
+    -- the gap holds for the A-step's other accesses, and for the B-step's
+    -- refill reads and writes with the skid above two
+    if foreign_taken then
+      foreign_last[u] := !(FOREIGN_DURING_SWAP & phase = SWAP_READ)
+                         & (!REFILL_FIRST | other_read | !few);
+    end;
   end;
 
+  -- checker, cycles in which a refill read is refused its macro
   for u: type_t do
-    refill_read[u] := refill[u] = REFILL_READ & !busy[u];
-    if refill_read[u] then
-      busy[u] := true;
+    if refill[u] = REFILL_READ & !refill_read[u] then
+      assert refill_waited[u] < REFILL_WAIT_BOUND "a refill read waits without limit";
+      refill_waited[u] := refill_waited[u] + 1;
+    else
+      refill_waited[u] := 0;
     end;
   end;
 
@@ -507,6 +581,8 @@ begin
       refill[u] := REFILL_IDLE;
     end;
     if refill_read[u] then
+      assert !isundefined(backlog[tag][u][1])
+        "a refill read passes the write to its row";
       refill_data[u] := backlog[tag][u][1];
       undefine backlog[tag][u][1];
       refill[u] := REFILL_RETURN;
@@ -665,6 +741,41 @@ begin
     else
       progress[f] := 0;
     end;
+  end;
+end;
+
+ruleset arrival0: 0..FLOWS; arrival1: 0..FLOWS; pick: type_t; other: 0..TYPES do
+rule "cycle"
+  (other = TYPES
+   | (FOREIGN & foreign_allowed(other, false, true) & write_matters(other)))
+  & (pick = 0 | both_miss())
+==>
+begin
+  cycle(arrival0, arrival1, pick, other, false, TYPES);
+end;
+end;
+
+-- B-step cycles that the rule above leaves out: another slot's refill read
+-- (variant 0), and a skid of three or four events while this slot's refill
+-- of that type waits, behind another slot's write (variant 1) or, without
+-- the hold, this slot's own write (variant 2).
+ruleset arrival0: 0..FLOWS; arrival1: 0..FLOWS; pick: type_t; u: type_t;
+        variant: 0..2 do
+rule "cycle, B-step"
+  REFILL_FIRST
+  & (variant > 0 -> refill[u] = REFILL_READ)
+  & (variant = 2 -> !REFILL_HOLD)
+  & (pick = 0 | both_miss())
+  & (variant = 0 -> FOREIGN & foreign_allowed(u, true, true))
+  & (variant = 1 -> FOREIGN & foreign_allowed(u, false, false))
+==>
+begin
+  if variant = 0 then
+    cycle(arrival0, arrival1, pick, u, true, TYPES);
+  elsif variant = 1 then
+    cycle(arrival0, arrival1, pick, u, false, u);
+  else
+    cycle(arrival0, arrival1, pick, TYPES, false, u);
   end;
 end;
 end;

@@ -1,5 +1,18 @@
 #!/usr/bin/env python3
-"""Cycle-level reference model of the evs event scheduler, as seen at its pins."""
+"""Cycle-level reference model of the evs event scheduler, as seen at its pins.
+
+Scheduler(step="b") is the B-step. The model has no register port, so the stall
+flag in STATUS[31] is read through read_stall_flag(), which stands for a STATUS
+read whose data is captured at the edge that ends the current cycle. A bench
+calls it just before step(). The flag is set two edges after a stall cycle, at
+the edge at which the STALL counters count. A read returns the flag as it stood
+in the current cycle and clears it at that edge, and a set at that same edge
+wins over the clear. In the A-step the bit reads 0.
+
+The B-step's refill order changes nothing in this model. The backlog macros are
+taken as uncontended, so a refill never meets an enqueue write and always takes
+REFILL cycles. The model cannot show the cycle-exact arbitration of either step.
+"""
 
 import argparse
 import collections
@@ -18,13 +31,15 @@ MISS = 4
 SWAP = 6
 REFILL = 6
 POP_HOLD = 2
+STALL_FLAG = 2
 
 
 class Scheduler:
-    def __init__(self, slots=SLOTS, latency=(8, 8, 8, 8), wait_limit=256):
+    def __init__(self, slots=SLOTS, latency=(8, 8, 8, 8), wait_limit=256, step="a"):
         self.slots = slots
         self.latency = list(latency)
         self.wait_limit = wait_limit
+        self.step_b = step == "b"
         self.now = 0
 
         self.skid = [collections.deque() for _ in range(TYPES)]
@@ -49,6 +64,11 @@ class Scheduler:
 
         self.issues = []
         self.counters = collections.Counter()
+
+        # B-step stall flag
+        self.stall_flag = False
+        self.stall_flag_sets = set()
+        self.stall_flag_clear = False
 
     # small functions
     def slot(self, flow):
@@ -78,6 +98,10 @@ class Scheduler:
         self.skid[etype].append((flow, field, self.now + LOOKUP))
         self.counters["accepted", etype] += 1
 
+    def read_stall_flag(self):
+        self.stall_flag_clear = True
+        return self.stall_flag
+
     # one clk edge
     def step(self):
         enqueued = set()
@@ -85,7 +109,15 @@ class Scheduler:
         self.ingress(enqueued)
         self.swap(enqueued)
         self.age()
+        self.flag()
         self.now += 1
+
+    def flag(self):
+        edge = self.now + 1
+        stall = edge in self.stall_flag_sets
+        self.stall_flag_sets.discard(edge)
+        self.stall_flag = stall or (self.stall_flag and not self.stall_flag_clear)
+        self.stall_flag_clear = False
 
     def grant(self):
         # each free slot offers one type, rotating
@@ -138,6 +170,8 @@ class Scheduler:
             # full flow
             if self.count(flow, t) == 2:
                 self.counters["stall", t] += 1
+                if self.step_b:
+                    self.stall_flag_sets.add(self.now + STALL_FLAG)
                 if self.resident[s] != flow:
                     self.draining[s] = True
                 continue
@@ -236,17 +270,17 @@ def run_stream(model, pick, cycles, window):
     return accepted
 
 
-def sustained(slots, cycles=3000, warmup=1000):
-    model = Scheduler(slots)
+def sustained(slots, cycles=3000, warmup=1000, step="a"):
+    model = Scheduler(slots, step=step)
     run_stream(model, lambda t, k: resident_flow(t, k, slots), cycles, (warmup, cycles))
     issued = sum(1 for edge, *_ in model.issues if warmup <= edge < cycles)
     return issued / (cycles - warmup), model
 
 
-def idle_latency():
+def idle_latency(step="a"):
     worst = 0
     for t in range(TYPES):
-        model = Scheduler()
+        model = Scheduler(step=step)
         model.offer(t, 7, 1)
         while model.busy():
             model.step()
@@ -260,8 +294,8 @@ def idle_latency():
     return worst
 
 
-def peak(slots):
-    model = Scheduler(slots)
+def peak(slots, step="a"):
+    model = Scheduler(slots, step=step)
     for t in range(TYPES):
         model.offer(t, t, 0)
     for _ in range(100):
@@ -274,8 +308,8 @@ def peak(slots):
     return max(per_edge.values())
 
 
-def miss_rate(cycles=3000, warmup=1000):
-    model = Scheduler()
+def miss_rate(cycles=3000, warmup=1000, step="a"):
+    model = Scheduler(step=step)
     accepted = run_stream(model, miss_flow, cycles, (warmup, cycles))
     return accepted / (cycles - warmup), model
 
@@ -320,28 +354,46 @@ def drain(wait_limit, flow, etype, sends, at, app_events):
     return model.counters["stall", etype], min(edges) - (at + sends - 1), last_app - at
 
 
-def figures(slots):
-    rate, model = sustained(slots)
+def stall_flag(reads):
+    """A full-flow stall of one cycle, with STATUS reads captured at the given
+    edges. Returns the edge that sets the flag and what each read returns."""
+    model = Scheduler(step="b")
+    sends = {0: 0, 1: 1, 8: 2}
+    set_edges = set()
+    returned = []
+    for cycle in range(40):
+        if cycle in sends:
+            model.offer(0, 3, sends[cycle])
+        if cycle + 1 in reads:
+            returned.append(int(model.read_stall_flag()))
+        model.step()
+        set_edges |= model.stall_flag_sets
+    return min(set_edges), returned
+
+
+def figures(slots, step="a"):
+    rate, model = sustained(slots, step=step)
     bar = 0.75 * min(slots / 8, 4)
     print(f"slots {slots}, latency 8")
     print(f"FIGURE sustained_rate {rate:.2f}")
     print(f"  bar 0.75 x min(SLOTS/8, 4) = {bar:.2f}, ideal {min(slots / 8, 4):.2f}")
     print(f"  refills {model.counters['refills']}, swaps {model.counters['swaps']}")
-    print(f"FIGURE idle_issue_cycles {idle_latency()}")
-    print(f"FIGURE peak_issues {peak(slots)}")
-    rate, model = miss_rate()
+    print(f"FIGURE idle_issue_cycles {idle_latency(step)}")
+    print(f"FIGURE peak_issues {peak(slots, step)}")
+    rate, model = miss_rate(step=step)
     print(f"FIGURE miss_rate {rate:.2f}")
     print(f"  misses {model.counters['misses']}, swaps {model.counters['swaps']}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("what", choices=("figures", "popenq", "drain", "slots"))
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("what", choices=("figures", "popenq", "drain", "slots", "flag"))
     parser.add_argument("--slots", type=int, default=SLOTS)
+    parser.add_argument("--step", choices=("a", "b"), default="a")
     args = parser.parse_args()
 
     if args.what == "figures":
-        figures(args.slots)
+        figures(args.slots, args.step)
     elif args.what == "popenq":
         for latency in (8, 1):
             for spacing, edges in popenq(latency):
@@ -359,6 +411,14 @@ def main():
         for slots in range(24, 42, 2):
             rate, _ = sustained(slots)
             print(f"slots {slots:2d} sustained {rate:.2f} bar {0.75 * min(slots / 8, 4):.2f}")
+    elif args.what == "flag":
+        if args.step != "b":
+            parser.error("the stall flag is a B-step register, use --step b")
+        set_edge, _ = stall_flag(())
+        for read in range(set_edge - 2, set_edge + 3):
+            _, (first, second) = stall_flag((read, read + 6))
+            print(f"flag set at edge {set_edge}, read at edge {read} returns {first},"
+                  f" next read at edge {read + 6} returns {second}")
 
 
 if __name__ == "__main__":
