@@ -60,10 +60,16 @@ def main():
         stages.append((stage, listing(path)))
     final = stages[-1][1]
 
+    # A cell comes from the earliest stage from which on it is in every list,
+    # since a later repair can take the name of a cell that an earlier one removed.
     first_seen = {}
-    for stage, cells in stages:
-        for name in cells:
-            first_seen.setdefault(name, stage)
+    for name in final:
+        origin = stages[-1][0]
+        for stage, cells in reversed(stages):
+            if name not in cells:
+                break
+            origin = stage
+        first_seen[name] = origin
 
     classes = collections.Counter()
     for name, (master, label) in final.items():
