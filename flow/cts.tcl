@@ -229,6 +229,10 @@ source [file join $flow_dir scan_order.tcl]
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
+foreach mode {shift func} {
+  set_mode $mode
+  hooks_unknown
+}
 set_mode func
 estimate_parasitics -placement
 

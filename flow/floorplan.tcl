@@ -146,6 +146,15 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # connections.
 source [file join $flow_dir scan_swap.tcl]
 
+# ECO hooks stay one tie and one net each, which the B-step drives from spares.
+# Repair would otherwise give every load a tie of its own.
+foreach inst [$block getInsts] {
+  if {[string match *u_eco_*tie* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm L] getNet] setDoNotTouch 1
+  }
+}
+
 source [file join $flow_dir pdn.tcl]
 
 source [file join $flow_dir pins.tcl]

@@ -4,6 +4,10 @@
 set_mode func
 read_sdc $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
+foreach mode {shift func} {
+  set_mode $mode
+  hooks_unknown
+}
 foreach {corner tag} {slow SS fast FF} {
   set libraries {}
   foreach library [get_libs *] {

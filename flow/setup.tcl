@@ -50,6 +50,28 @@ if {![info exists ::clock_tree_built]} {
 }
 read_sdc $::env(SDC_FUNC)
 
+# ECO hooks
+
+# The hook ties hold the B-step's inputs low in the A-step, and the timer
+# would take their loads as constants and never time the paths through them.
+# The B-step drives them from spare cells, so every mode treats them as
+# unknown, and each repair of the A-step already sees the B-step's paths.
+proc hooks_unknown {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *u_eco_*tie* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm L] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  if {[llength $pins]} {
+    set_logic_dc $pins
+  }
+}
+hooks_unknown
+
 # Wire parasitics
 
 # The kit gives no resistance for M8 and M9; these are the extraction rules'
