@@ -13,6 +13,9 @@ set chain_count 16
 
 # Chains as stitched
 
+# Repair may have put buffers or inverter pairs between a flop and the next
+# one's scan input, so the walk goes through both.
+
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -21,7 +24,7 @@ proc scan_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
       lappend found $iterm
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       dict set ::scan_buffers [$inst getName] $inst
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
