@@ -1,11 +1,12 @@
-# Hand-off views of one corner: the timing model, and at the slow corner the
-# abstract LEF. Each corner is written in a session of its own, because with
-# both loaded the fast model takes the slow clock-to-output times.
+# Hand-off views of one corner: the timing model, and in the slow session
+# also the abstract LEF and the netlist with the physical cells. Each corner is
+# written in a session of its own, because with several corners loaded the
+# fast model takes the slow clock-to-output times.
 
-set_thread_count 8
+set_thread_count $::env(VIEW_THREADS)
 set kit $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set out $::env(FLOW_OUT)
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -22,6 +23,8 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
+
+# The macros have a typical view only, which serves every corner.
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib
 read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
 
@@ -32,10 +35,16 @@ read_db $::env(FLOW_IN)
 # optimistic.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+
+# The kit has one set of extraction rules, so every corner reads the same
+# parasitics.
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name evs_$corner -cell_name evs $out/evs_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/evs.lef
+
+  # Taps and fillers included, with their supply connections
+  write_verilog -include_pwr_gnd $out/evs_physical.v
 }
