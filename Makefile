@@ -336,7 +336,6 @@ route: $(FLOW)/route/evs.odb
 eco: $(FLOW)/eco/evs.odb
 final: $(FLOW)/final/evs.odb
 gds: $(FLOW)/final/evs.gds
-views: $(FLOW)/views/evs_slow.lib
 
 POST_PLACE_COMMON := flow/modes.tcl $(SDC_SHIFT)
 
@@ -366,23 +365,7 @@ $(FLOW)/final/evs.gds: $(STAMPS)/gds.sum $(FLOW)/final/evs.odb
 
 # Hand-off views
 
-# Each corner's timing model comes from a session of its own, on constraints
-# without the driving cells, which the model would count into every arc.
-$(STAMPS)/views.sum: $(STAMPS)/gds.sum FORCE
-	$(call stamp,$(STAMPS)/gds.sum flow/views.tcl $(SDC_FUNC))
-
-$(FLOW)/views/evs_slow.lib: $(STAMPS)/views.sum $(FLOW)/final/evs.gds
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $(SDC_FUNC) > $(@D)/evs_views.sdc
-	for corner in fast slow; do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(@D)/evs_views.sdc VIEW_SPEF=$(FLOW)/final/evs.spef FLOW_IN=$(FLOW)/final/evs.odb FLOW_OUT=$(@D) \
-	    $(LAYOUT_RUN) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW)/final/evs.v $(FLOW)/final/evs.spef $(FLOW)/final/evs.gds $(@D)/
-	cp $(FLOW)/final/evs_func.sdc $(@D)/evs.sdc
-	cp $(FLOW)/final/evs_shift.sdc $(@D)/evs_shift.sdc
-	ls $(@D)
+include flow/views.mk
 
 # Pictures
 
@@ -478,4 +461,19 @@ $(FLOW)/cells/%.tsv: $(FLOW)/%/evs.odb flow/cell_dump.tcl
 $(FLOW)/cells/classes.rpt: $(foreach stage,$(CELL_STAGES),$(FLOW)/cells/$(stage).tsv) flow/cell_classes.py $(FLOW)/synth/evs.v
 	python3 flow/cell_classes.py $(FLOW)/synth/evs.v $(foreach stage,$(CELL_STAGES),$(stage)=$(FLOW)/cells/$(stage).tsv) > $@
 
+# B-step sources: the A-step RTL and bench with the ECO's patches, in a copy
 
+BSTEP := build/bstep
+
+.PHONY: bstep-sources
+bstep-sources: $(BSTEP)/sources.stamp
+
+$(BSTEP)/sources.stamp: $(RTL) $(wildcard tb/*.sv) $(wildcard eco/*.patch)
+	rm -rf $(BSTEP)/rtl $(BSTEP)/tb
+	mkdir -p $(BSTEP)
+	cp -r rtl tb $(BSTEP)/
+	patch -d $(BSTEP) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	if [ -f eco/tb.patch ]; then patch -d $(BSTEP) -p1 --no-backup-if-mismatch < eco/tb.patch; fi
+	touch $@
+
+include flow/bstep.mk
