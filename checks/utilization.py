@@ -67,7 +67,10 @@ def spare_areas(report, cells, kinds):
 
 
 def spare_reach(report, design, library, kinds, spares):
-    """Distance from every core point (macros included) to the nearest spare of each kind."""
+    """Distance from every core point (macros included) to the nearest free spare of each kind."""
+    connected = design.pin_nets()
+    kinds = {kind: [(c, m) for c, m in cells if not any((c.name, pin) in connected for pin in m.outputs())]
+             for kind, cells in kinds.items()}
     core = db.core_box(design, library)
     xs = numpy.append(numpy.arange(core[0], core[2], GRID_STEP), core[2])
     ys = numpy.append(numpy.arange(core[1], core[3], GRID_STEP), core[3])
@@ -89,7 +92,7 @@ def spare_reach(report, design, library, kinds, spares):
                 worst = (float(nearest[at]), float(xs[at]), float(y))
         report.item(f'spare {kind} reach', worst[0] <= SPARE_REACH,
                     f'worst {worst[0]:.1f} um at ({worst[1]:.0f}, {worst[2]:.0f}) over {len(xs) * len(ys)} points, '
-                    f'limit {SPARE_REACH:.0f}')
+                    f'{len(cells)} free, limit {SPARE_REACH:.0f}')
 
 
 def main():
