@@ -423,9 +423,11 @@ The RTL settles these points where the plan was silent or said otherwise.
    the event retries the miss path.
 5. Wait age is kept per slot, not per flow. It counts while the slot has a pending flow,
    restarts at 0 at each swap-in and whenever no flow of the slot is pending, and drains
-   the slot once it exceeds a ``WAIT_LIMIT`` that is not 0. ``MAX_WAIT`` is the largest
-   slot age, taken through a comparison tree with three registered stages, so it shows
-   the ages of 3 cycles before. It saturates at 0xFFFF.
+   the slot once it exceeds a ``WAIT_LIMIT`` that is not 0. The age saturates at 0xFFFF,
+   which counts as exceeding every limit, so that the largest limit still drains. Before
+   this rule a limit of 0xFFFF never drained (DR-35). ``MAX_WAIT`` is the largest slot
+   age, taken through a comparison tree with three registered stages, so it shows the
+   ages of 3 cycles before.
 6. Slot and tag are decoded from the flow at the pins, on the way into the skid (a bit
    slice at 32 slots, comparisons with multiples of ``SLOTS`` at 24 and 40). Flow,
    slot and tag of the oldest entry have their own registers, loaded ahead from the
@@ -606,6 +608,52 @@ size of its scan twin, its cells take 8,342.2 um2, 18% more than the 7,095 um2 o
 clock gates and other cells estimated above. The floorplan therefore sets a core of
 78.624 x 393.120 um, about 6% larger in each direction than the working outline. The
 derivation is under *Floorplan*.
+
+The size that the customer's figure of about 50,000 cells describes is the
+synthesized netlist: 51,017 cells at the final A-step RTL, 2% above it. The layout
+adds buffers and trees to that netlist, and the routed A-step has 61,818 placed cells
+(run 18, counted by ``make cell-classes``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - class
+     - cells
+   * - synthesized logic
+     - 27,523
+   * - synthesized buffers and inverters
+     - 9,681
+   * - flops and clock gates
+     - 12,487
+   * - synthesized ties, the nine ECO hooks among them
+     - 10
+   * - hold buffers: macro inputs 1,223, scan shift 797, port inputs 687, functional
+       566, crossings 420
+     - 3,693
+   * - repair buffers (placement 4,489, clock tree 55, global route 2, routed ECO 3)
+     - 4,549
+   * - logic rebuilt by repair, in place of 1,316 synthesized cells
+     - 901
+   * - clock trees
+     - 1,042
+   * - scan enable tree
+     - 669
+   * - port buffers
+     - 438
+   * - spares and their ties
+     - 824
+   * - lockup latch
+     - 1
+   * - placed cells
+     - 61,818
+
+So the placed block is about 62,000 cells, of which about 12,100 come from the layout.
+The hold buffers pay for the macros' 50 ps hold requirement, for the zero minimum
+delay of the input ports, for the 75 ps uncertainty of the crossings and for the skew
+between clock leaves. They were 5,911 before the scan chains followed the clock
+leaves and the macros were clocked ahead of their input registers (*Runs*, record
+"Hold buffers at their causes").
 
 The backlog macros form a single column of eight, 8 x 42.0 = 336 um tall, which leaves
 368 - 336 = 32 um at mid-height. The west ingress ports need 129 pins. At two M4 tracks
@@ -856,6 +904,43 @@ drops 1.29% on VDD and 1.01% on VSS at the worst point. Before the macros had a 
 their own, the counts macro, reached by only two M5 straps of each net, dropped 2.2%.
 Sign-off computes the drop from the workload's activity.
 
+Supply feed
+^^^^^^^^^^^
+
+The estimate above starts at the M8 straps and leaves out how the current reaches
+them. The chip's grid connects to the block's M9 straps, which run north to south, 1.6
+um wide and 6 um apart per net. Each rail is fed in rows across the block, and every
+row connects to every M9 strap of its net. Between two rows the current of a strap's
+share of the block runs along the strap, up to half the row pitch each way.
+
+At the workload's 66 mW (run 13) the block draws about 95 mA at 0.7 V, or 3.1 uA per
+um2, so each M9 strap collects about 18 uA per um of its length. An M9 strap has about
+0.22 ohm per um (0.35 ohm per square over 1.6 um). Fed in rows a distance L apart, the
+largest drop along the strap is r j L^2 / 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - row pitch per rail
+     - drop along M9 (estimate)
+     - sign-off drop, VDD and VSS
+   * - 50 um
+     - 1.3 mV
+     - 1.25% (8.7 mV) and 0.83% (5.8 mV), run 18
+   * - 100 um
+     - 5.1 mV
+     - 1.85% (12.9 mV) and 1.53% (10.7 mV), run 18
+
+We ask for rows 50 um apart for each rail, with the VSS rows halfway between the VDD
+rows. That keeps the run along M9 under a tenth of the 14 mV budget, so the block's own
+layers keep the rest. With every other row the drop grows by 4.2 mV on VDD and 4.9 mV
+on VSS, a little more than the estimate above, and still passes, with 1.1 mV left on
+VDD. The sign-off configuration places the sources exactly so, on
+every M9 strap at each row. The 100 um row is the block's sensitivity (``make
+ir-feed``, a static-drop run with every other row removed), and shows how much of the
+budget a coarser chip grid would take. Chip integration must provide the 50 um rows.
+
 Floorplan
 ---------
 
@@ -987,14 +1072,46 @@ already hang on the clock tree.
 Power grid
 ~~~~~~~~~~
 
-Signals route on M2 to M7, and M8 and M9 carry power only. Power reaches the cells
-through M1 and M2 rails on every row, M5 straps 0.12 um wide every 5.4 um per net, M6
-straps 0.288 um wide and M7 straps 0.544 um wide every 10.8 um per net, and an M8 and
-M9 mesh of straps 1.6 um wide every 12 um per net. Over the macros a grid of their own
-adds M5 straps every 2.16 um and M6 straps every 5.4 um, connected down to the macros'
-M4 supply pins and up to M7. The M9 straps are the block's supply pins, where the chip's
-grid connects. The scan swap, which builds every flop anew, runs before the grid's
-supply connections, and placement connects the supply pins of added cells again after
+Signals route on M2 to M7, and M8 and M9 carry power only. The grid is built by
+``flow/pdn.tcl`` as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - layer
+     - straps (per net)
+     - reason
+   * - M1, M2
+     - rails on every row
+     - the cells' supply pins
+   * - M5
+     - 0.12 um every 5.4 um
+     - rail current to the upper layers, 2.7 um between VDD and VSS
+   * - M6, M7
+     - 0.288 um and 0.544 um every 10.8 um
+     - carry the M5 straps up to the mesh
+   * - M8, M9
+     - 1.6 um every 6 um
+     - the mesh and the block's supply pins (M9)
+   * - macro grid M5
+     - 0.12 um every 2.16 um over the macros
+     - reach the macros' M4 supply pins (DR-17)
+   * - macro grid M6, M7
+     - 0.288 um and 0.544 um every 2.7 um over the macros, connected to M8
+     - carry the counts macro's current up without crowding a few vias
+
+The mesh and the macro grid were made denser after the first full sign-off (run 11),
+which read 3.07% on VDD at the counts macro, where M6 straps every 5.4 um and the core's
+M7 alone carried the macro's current up. With M6 and M7 every 2.7 um over the macros
+(run 12) the flow's own analysis read 1.28% there, against 1.91% for M6 alone, and
+sign-off read 2.23%, because the cells beside the macro column draw their workload
+power. M8 and M9 straps every 6 um instead of 12 (run 13) halve the run of the current
+along M9 between feed points, and sign-off then read 1.25% on VDD and 0.84% on VSS
+(*Runs*, record "First full sign-off"). The M9 straps are the block's supply pins,
+where the chip's grid connects (see *Static IR drop* for the feed that the analysis
+assumes). The scan swap, which builds every flop anew, runs before the grid's supply
+connections, and placement connects the supply pins of added cells again after
 legalization (DR-22).
 
 Clocking, clock gating and scan
@@ -1009,7 +1126,15 @@ for hold, and that of ``ctl_clk`` is 75 ps for both, which we also apply to the
 crossings. There is no asynchronous clock.
 
 The two trees are built separately and have no cell in common, so timing gives the
-crossing paths no credit for a common path. Every crossing is register to register. The
+crossing paths no credit for a common path. In the final A-step layout (run 18) the
+``clk`` tree reaches its registers 483 to 518 ps after the pin at the slow corner with
+derates (mean 504 ps), and the ``ctl_clk`` tree, with its matching buffers, 505 to 525
+ps (mean 507 ps). The tree builder chose 13 levels for this placement, one more than
+in run 17, whose tree ended at a mean of 415 ps. The chip may deliver the two edges a little apart. The crossings
+are timed with the 75 ps uncertainty of ``ctl_clk``, so the skew between the two clock
+pins, jitter included, must stay within 75 ps each way. Beyond that the crossings have
+14.8 ps of slack for a ``ctl_clk`` edge that arrives late and 54.4 ps for one that
+arrives early (run 18). The flow's final reports give both figures for every layout. Every crossing is register to register. The
 scheduler reads only the ``clk`` copies of the configuration beside slot control, and
 the register block reads the counters and status through a ``ctl_clk`` register.
 
@@ -1031,53 +1156,217 @@ B-step
 
 Two changes wait for the customer's congestion-control qualification. They are made as
 a metal-only change to the routed A-step database, which keeps the base masks. The
-B-step adds, moves and resizes no instance, and the clock tree is not touched.
+B-step adds, moves and resizes no instance, and the clock tree is not touched. Both
+changes are always on. There is no configuration bit that selects the A-step behaviour.
 
 1. Refill first. While no more than two events wait in a type's skid, a pending refill
    read of that type gets its macro before an enqueue write.
-2. Stall flag. A sticky bit in ``STATUS[31]`` records that some enqueue stalled on a
-   full flow, and a read of ``STATUS`` clears it at the edge at which it is captured.
+2. Stall flag. ``STATUS[31]`` becomes a sticky bit that records that some enqueue
+   stalled on a full flow. A read of ``STATUS`` returns it and clears it.
 
-The A-step has the signals that both changes use. Each ingress has the write grant with
-its retry path, the skid fill level and the full-flow stall of its type. Two hooks are
-built in as well. Every backlog arbiter has an input that puts refills first, and
+The A-step has the signals that both changes use: the skid fill level of each ingress,
+the write grant with its retry path, the registered stall pulses of the ``STALL``
+counters, and the synchronized ``clk`` reset. Three hooks are built in as well. Every
+backlog arbiter has an input ``refill_first`` that puts refills first, and
 ``STATUS[31]`` has a path into the read data. Both are held low by tie cells marked to
-be kept, so synthesis does not remove the logic behind them, and the B-step connects
-them to spare cells instead. A third hook, the register ``status_pending``, marks the
-``ctl_clk`` cycle in which a ``STATUS`` read is captured.
+be kept, so synthesis does not remove the logic behind them. The third hook is the
+``ctl_clk`` register ``status_pending``, which is high for exactly the ``ctl_clk`` cycle
+that ends at the capture edge of a ``STATUS`` read and gates ``STATUS[31]`` into the
+read data. In the A-step ``STATUS[31]`` therefore always reads 0.
 
-For change 1, spare gates next to each skid decode a fill level of two or fewer, and a
-spare flop next to each backlog arbiter registers the result. The register gives the
-wire from the central band to the end macros (up to about 190 um, driven by spare cells)
-a whole cycle. The patched RTL has the same register.
+Refill first
+~~~~~~~~~~~~
 
-For change 2, the flag is a spare flop on ``clk`` next to the register block, and a set
-has priority over a clear. The register block captures a ``STATUS`` read at a
-``ctl_clk`` edge, which is also a ``clk`` edge (call it T), and the flag is cleared at
-that same edge T. The read returns the flag as it stood before T. A stall in the
-``clk`` cycle that ends at T sets the flag at T and wins over the clear, so it stays set
-for the next read. A stall in any cycle is then either in the value of exactly one read
-or still set afterwards. Both clears placed one edge after T lose a stall. An
+The select of type t is a register beside the skid of port t. It is loaded from the
+skid's next count, so in every cycle it is 1 exactly when the skid holds two events or
+fewer in that cycle, and 0 when it holds three or four. The count register holds 0 to 4
+events, and the decode ``count > 2`` of its next value is one gate in front of the
+select's flop. During ``rst_n`` the counts are 0 and every select is 1.
+
+A backlog macro still takes one access per cycle. With the select at 1 the order is:
+
+1. miss-path write,
+2. swap read that has waited 8 cycles (DR-25),
+3. refill read,
+4. enqueue write,
+5. miss-path read,
+6. swap read.
+
+With the select at 0 refill read and enqueue write change places, which is the A-step
+order. The other rules stay as they are. A miss-path event enters only in a cycle in
+which no refill request and no aged swap read waits at its macro, and its read is
+granted only in a cycle without a write. The table gives the outcome where accesses
+meet on one macro in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - requests in the cycle
+     - select 1 (B-step, skid at most 2)
+     - select 0 (A-step, or skid 3 or 4)
+   * - refill read and enqueue write
+     - refill granted, write retries
+     - write granted, refill waits
+   * - miss-path write with a refill or an enqueue write
+     - miss-path write granted, the other waits or retries
+     - the same
+   * - aged swap read with a refill or an enqueue write
+     - swap read granted
+     - the same
+   * - aged swap read and miss-path write
+     - miss-path write granted, swap read waits
+     - the same
+   * - young swap read with any other access
+     - the other access granted
+     - the same
+   * - miss-path read with a refill
+     - refill granted, miss-path read waits (a pop after the event entered can raise
+       the refill)
+     - the same
+   * - miss-path read with an enqueue write
+     - write granted, miss-path read waits
+     - the same
+
+Several refills of one macro are taken one at a time, as in the A-step: slot control
+keeps one refill request per bank and type in a register and picks the next waiting
+slot in round-robin order once the register is free or its read is granted. Only one
+swap runs at a time, so at most one swap read waits at a macro. A swap read is aged
+from the eighth cycle in which it waits.
+
+An enqueue write that loses does not commit. The event stays at the head of its skid
+and is looked up again in the next cycle, as after any lost write grant. The refill and
+the write are always for different rows, because rule 4 of *Slot control commit rules*
+holds every enqueue to a slot and type whose refill waits for its read, and two flows
+of one row sit in different banks. The order of a row's events (rule 6) is therefore
+the same under both orders.
+
+Enqueue writes cannot starve. A write that loses leaves its event in the skid, and in
+a cycle in which the skid holds three or four events the select is 0 and the write wins.
+With fewer events in the skid, the refills that can pass the write are bounded. Each
+needs a pop of a resident flow of the macro's bank with an event in position 1, such an
+event comes only from an enqueue write or a swap, and a flow pops at most once per
+latency window. The cost is backpressure. A port
+that sends in every cycle to flows whose position-1 writes lose fills its skid to three
+events, and with one more transfer in that cycle to four, which drops its ready until
+the write is granted.
+
+The threshold decides what the change buys. On the A-step, an enqueue write in every
+cycle on one macro holds every refill of that macro back for as long as the writes
+last, and the slot's next head is not issued meanwhile. On the B-step a waiting refill
+is served in every cycle in which the skid holds two events or fewer, which is every
+cycle in which the port has sent fewer events than the writes have taken. At exactly
+one event per cycle into one macro the skid reaches three events after two refills and
+then stays there, because every cycle takes one event and brings one, so the later
+refills wait as in the A-step until the port pauses. The B-step bench measures the
+longest wait of a pending refill (``FIGURE refill_wait_cycles``) in a workload that
+sends one type's position-1 writes to one macro at the highest rate that still lets the
+skid drain, and in the same workload at exactly one event per cycle.
+
+The select is registered at its source, by a spare flop of the cluster nearest the
+skid, and drives the ``refill_first`` inputs of its type's two backlog arbiters. A
+register at the arbiter would have to take either the count, and then lag the skid by
+one cycle, or its next value, which arrives only 111 ps before the edge at the worst
+skid (run 14). The arbiters' grant logic is not at the macros: the placer puts it in
+the central band beside the skids, where the requests come from, and only the macro's
+address, data and enable registers stand at the macro. In the layout of run 17 the
+select's wires to its two arbiters are 25 to 67 um long and need no buffer. The paths
+from the hooks into the skid counts and ready were timed as constants in the first
+A-step layouts and were 32 ps short at the slow corner once the hooks toggle, so every
+A-step session now times the hooks as unknown (run 18).
+
+Stall flag
+~~~~~~~~~~
+
+The flag is a spare flop on ``clk`` next to the register block. A ``STALL`` counter
+counts a cycle in which the oldest event of its port belongs to a full flow, one cycle
+after that cycle, from a registered pulse. The counters have no enable and do not
+saturate, so the pulse is there for every stall cycle, and the flag takes the same
+pulse. The flag is set at the same edge at which any
+of the four ``STALL`` counters counts, so in cycle n + 2 for a stall in cycle n.
+
+The register block captures the read data of ``STATUS`` at a ``ctl_clk`` edge T, which
+is also a ``clk`` edge, and ``rvalid`` rises there. The read returns the flag as it
+stood in the ``clk`` cycle that ends at T, and the flag is cleared at T. A set at T wins
+over the clear. For a stall pulse that sets the flag at edge e:
+
+* e before T: the read returns 1, and the flag is cleared at T,
+* e equal to T: the read returns the earlier value, and the flag stays set for the next
+  read,
+* e after T: the next read returns 1.
+
+Every stall is therefore in the value of exactly one read, the first read captured
+after the edge that sets the flag. Two clears placed one edge after T lose a stall: an
 unconditional clear at T + 1 clears a flag that the read returned as 0 (DR-24), and a
-clear only after a read that returned 1 still drops a stall of the cycle that ends at T,
-which the returned value does not contain (DR-26).
+clear at T + 1 only after a read that returned 1 drops a set at T (DR-26).
 
-The clear therefore needs the ``ctl_clk`` phase in the ``clk`` domain. The register
-block has an ECO hook for it, the ``ctl_clk`` register ``status_pending``. It is high
-for exactly the ``ctl_clk`` cycle that ends at the capture edge of a ``STATUS`` read,
-and it also gates ``STATUS[31]`` into the read data. A second spare ``clk`` flop samples
-``status_pending``, so it is high from the middle of that ``ctl_clk`` cycle, and the
-AND of the two is high only in the ``clk`` cycle that ends at T. The read channel
-takes a new read at the earliest three ``ctl_clk`` cycles after the last one, so
-``status_pending`` is never high in two ``ctl_clk`` cycles in a row. The flag's next
-value is the OR of the four registered stall pulses that feed the ``STALL`` counters
-with the flag AND NOT that clear. A stall therefore sets the flag one cycle after it is
-counted, and the rule above holds for the pulse. All of it fits in the spare flops
-beside the register block and one gate cluster.
+The clear needs the ``ctl_clk`` phase in the ``clk`` domain. A second spare ``clk`` flop
+samples ``status_pending``. It is high from the middle of that ``ctl_clk`` cycle, one
+``clk`` edge before T, so the AND of the two is high only in the ``clk`` cycle that ends
+at T. The read channel takes a new read at the earliest three ``ctl_clk`` cycles after
+the last, so ``status_pending`` is never high in two ``ctl_clk`` cycles in a row, and
+reads at that rate clear at edges 6 ``clk`` cycles apart. The flag's next value is
 
-Equivalence is proved between the B-step netlist and the patched RTL. The B-step has a
-sign-off configuration of its own with the same limits, and its base layers must show
-an empty XOR against the A-step.
+``flag = rst_n_sync and (stall_pulse[0] or ... or stall_pulse[3] or (flag and not clear))``
+
+with ``clear = status_pending and status_seen``. The logic takes two spare flops beside
+the register block and gates from the two nearest clusters.
+
+Spare flops
+~~~~~~~~~~~
+
+The B-step uses six spare flops: the four selects and the two flops of the flag. They
+are scan flops (``SDFHx1``) that the A-step already hangs on ungated ``clk`` leaves, so
+the clock tree keeps its cells and sinks. The ECO also stitches them into the scan
+chains, each into a chain of 770 flops next to it, so the chains stay within one flop
+of each other (771 or 770), and connects their scan enable to the ``scan_en`` tree.
+
+Resets
+~~~~~~
+
+Both resets are asserted and released through their synchronizers, two or three
+cycles of their clock after the pin, so the flag and ``status_pending`` see them as
+synchronous resets.
+
+``rst_n`` alone clears the flag with the rest of the scheduler, while ``ctl_rst_n``
+stays high. A flag that was set before the reset reads 0 afterwards unless a stall
+happens after the reset, which needs an event, so not before the sweep has ended.
+
+A read accepted before ``rst_n`` takes effect is still captured at T. It returns the
+flag and the other ``clk``-domain fields as they stand in the ``clk`` cycle that ends at
+T, which are their reset values once the synchronized reset has acted. The register
+port accepts no new read while either domain is in reset.
+
+``ctl_rst_n`` alone clears ``status_pending`` and keeps the flag. The first ``STATUS``
+read after the reset returns the flag as the stalls left it and clears it. A ``ctl_clk``
+reset that acts before T drops the read and leaves the flag alone. One that acts after
+T but before the response has been taken drops the response, and the flag, already
+cleared at T, is lost with it. Software that resets the register domain therefore
+treats the flag as unknown.
+
+The refill selects follow the skid counts, which ``rst_n`` clears, and ignore
+``ctl_rst_n``.
+
+Implementation and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model of the storage protocol checks the B-step order with a select that
+is free in every cycle in which a refill waits, so it covers every skid count and also
+a select that lags the skid. With the B-step order it reaches the same 1,255,885 states
+as with the A-step order and passes every check, among them the DR-1 commit rules, the
+order of a refill read and a write to one row, and a refill read refused its macro in
+at most 3 cycles in a row. Rule 4 of the commit rules stays necessary: in a cycle in
+which the skid holds three or four events the enqueue write goes first again, and
+without the hold it would replace the unread event in position 1. A select tied low
+lets other slots' writes hold a refill back, which the model finds at once. A select
+tied high passes the same checks, so the threshold only bounds the wait of a write
+that loses, which the model does not cover (*Models of the storage protocol*).
+
+The RTL of the B-step is a patch to the A-step RTL, applied to a copy, with the same
+registers as the netlist change. Equivalence is proved between the B-step netlist and
+that patched RTL. The B-step has a sign-off configuration of its own with the same
+limits and a frozen table against the A-step database, and its layers below M1 must
+show an empty XOR against the A-step.
 
 Verification
 ------------
@@ -1092,7 +1381,7 @@ The top-level testbench checks itself against this specification and the interfa
 specification, and its author is not the author of the RTL. It prints ``FIGURE
 sustained_rate``, ``FIGURE idle_issue_cycles`` and ``FIGURE peak_issues``, and its
 many-flow run prints ``FIGURE miss_rate``. At commit bcb123f they read 3.56, 5, 4 and
-0.64, and the sign-off of run 14 (commit 6ceb716) read the same. The review of this
+0.64, and the sign-off of run 18 (commit 7786075) read the same. The review of this
 plan, with the run that covers each finding, is kept in *eysturoy-evs design review*.
 
 References
