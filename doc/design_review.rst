@@ -9,7 +9,10 @@ from that review. DR-11 to DR-19 were found while the specification was written,
 recomputing the plan's budgets. DR-20 to DR-24 were found later, in the RTL, its
 simulation, the first placements and the B-step's flag, and DR-14 now carries the
 measured rates. DR-25 to DR-27 come from a second review of the plan after the first
-full layout, again by working cases through it.
+full layout, again by working cases through it. DR-28 to DR-34 come from a review of
+the B-step's section of the specification by a reviewer who saw only the requirements
+and that section. DR-35 and DR-36 were found by the bench cases that closed the
+last gaps of verification. DR-37 was found by the B-step's metal change.
 
 Severity is high when an event can be lost, duplicated or held without end, medium when
 a stated figure, target or rule is missed, and low when the fault costs area or effort
@@ -319,6 +322,104 @@ but no target is missed.
        The specification now states this.
      - ``test=swap``, held-entry case, swept over the swap start; pipeline model,
        which takes lookup and entry in one step
+
+   * - 28
+     - The refill-first select, registered from the skid count, lags the skid by one
+       cycle. When the skid falls from three events to two, the write still wins in
+       the next cycle, and when it rises from two to three, a refill still wins and the
+       skid can reach four and drop ready.
+     - medium
+     - The select register is loaded from the skid's next count, so it follows the
+       skid in the same cycle. It stands beside the skid, where the next count is
+       known in time, and its output crosses to the arbiters in the following cycle.
+     - equivalence of the B-step netlist with the patched RTL; B-step bench, refill
+       workload
+   * - 29
+     - One event per cycle into one macro. After two refills the skid holds three
+       events, and from then on every cycle takes one event and brings one, so the
+       select stays 0 and the later refills wait as in the A-step until the port
+       pauses.
+     - medium
+     - None in the design, because this follows from the required threshold of two
+       events. The specification states the behaviour, and the B-step bench measures
+       the refill wait both below that rate and at exactly one event per cycle.
+     - B-step bench, refill workload at both rates (``FIGURE refill_wait_cycles``)
+   * - 30
+     - A miss-path event enters its macro, and in the next cycle a pop raises a
+       refill of another flow of that macro. The miss-path read then meets the refill,
+       which the plan's table said cannot happen.
+     - low
+     - The table now gives the outcome: the refill is granted and the miss-path read
+       waits, under both selects, as the A-step RTL already does.
+     - ``test=random`` runs on the B-step, against the reference model
+   * - 31
+     - A ``STATUS`` read with the flag set is captured at T, and ``ctl_rst_n`` acts
+       after T while ``rready`` is low. The flag was cleared at T, and the response that
+       carried it is dropped by the reset, so the stall is never reported.
+     - low
+     - None. A reset of the register domain drops the response it interrupts. The
+       specification states this and that software treats the flag as unknown after
+       such a reset.
+     - B-step bench, ``ctl_rst_n`` around a ``STATUS`` read
+   * - 32
+     - ``rst_n`` falls one cycle after a ``STATUS`` read is accepted. The plan did not
+       say what the read returns.
+     - low
+     - The read is still captured at T and returns the ``clk``-domain fields as they
+       stand in the cycle that ends at T, which are their reset values once the
+       synchronized reset has acted.
+     - B-step bench, ``rst_n`` around a ``STATUS`` read
+   * - 33
+     - The B-step's spare flops were not said to be on the clock tree or in the scan
+       chains. If they were off the chains the B-step would lose full scan.
+     - medium
+     - The spare flops are on ungated ``clk`` leaves from the A-step on, and the ECO
+       stitches the six that it uses into the chains of 770 flops, which keeps the
+       chains within one flop of each other.
+     - sign-off ``frozen`` (clock tree), ``make checks`` on the B-step layout (chains,
+       scan shift)
+   * - 34
+     - The feedback port's skid sits at the east edge, not in the west gap, so its
+       select runs farther than the 190 um the plan gave.
+     - low
+     - Every select is registered at its skid. The arbiters' grant logic stands in the
+       central band beside the skids, not at the macros, so in the layout the longest
+       select wire is 67 um.
+     - B-step sign-off ``slack`` in both modes at every corner
+
+   * - 35
+     - A flow waits behind a busy resident flow for more than 65,535 cycles, and
+       ``WAIT_LIMIT`` is then set to 0xFFFF. The wait age stops at 0xFFFF and is
+       compared with the limit alone, so the slot never drains, although the wait
+       exceeds the limit.
+     - medium
+     - A saturated age counts as exceeding every limit (RTL, commit of this finding).
+       A limit of 0xFFFF drains after 65,535 cycles rather than 65,536, and the
+       interface states this.
+     - ``test=drain``, wait of 71,000 cycles
+   * - 36
+     - The swap control drops a swap whose slot turned busy again or whose pending
+       flow is not in the list. No input sequence reaches either: a swap starts only
+       while its slot's lookups are held and its flow is idle, from then on the slot
+       neither offers nor takes an event, and its pending flows always lie in the
+       searched part of its list. The drop logic served no function.
+     - low
+     - The drop is removed from swap control and slot control. The pipeline model had
+       already shown the re-test of the flow redundant (its switch IDLE_RETEST off
+       still passes).
+     - ``make model``; every ``swap`` and ``drain`` case; coverage, where the two
+       paths had been the only unreached lines of swap and slot control
+
+   * - 37
+     - The B-step's metal change on the A-step layout of run 17 missed setup by 34.9 ps
+       at the slow corner, from the application skid's select into its count and
+       ready. The hook ties had made the timer take every path through the hooks as
+       constant, so no repair of the A-step had seen them, and spares alone cannot
+       mend them.
+     - medium
+     - Every A-step session times the hooks' loads as unknown in both modes, and the
+       floorplan keeps each hook as one tie and one net (run 18).
+     - B-step sign-off ``slack`` at every corner in both modes
 
 The review also recomputed these figures and found that they hold.
 
