@@ -38,7 +38,12 @@ until taken). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watc
      - ``FIGURE idle_issue_cycles`` 5 (bar 6), ``FIGURE fill_issue_cycles`` 17
        (exactly 17 on every slot)
    * - ``peak``
-     - four flows of four slots with one event each
+     - four flows of four slots with one event each. Fairness within a type: all 32
+       resident flows filled with two events of every type at latency 15, then only
+       the network port refilling them, so that about half the slots offer that type
+       at once; every slot must be granted within ``SLOTS`` grants of its type once an
+       event of its flow is surely waiting and its mask has ended. One slot with two
+       events on two, three and four types at once, whose types must issue in turn
      - ``FIGURE peak_issues`` 4
    * - ``miss``
      - more flows than slots on every port, and the model-derived cases of two types
@@ -61,7 +66,13 @@ until taken). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watc
    * - ``drain``
      - DR-4: an always-busy resident flow and a full waiting flow of its slot, the
        stall bound, held events taking the miss path, the age rule at ``WAIT_LIMIT``
-       16, ``MAX_WAIT`` on every slot
+       16, ``MAX_WAIT`` on every slot. DR-16: four busy waiting flows of one slot,
+       six events each, ahead of a full one; they must come in in the order they left,
+       each within 256 cycles of the one before, then the full flow. A flow held for
+       about 71,000 cycles behind a busy resident flow with the age rule off, while the
+       network port issues about one event per cycle: ``MAX_WAIT`` must follow the
+       wait up to 0xFFFF and hold there, ``ACCEPTED`` and ``ISSUED`` must count past
+       65,535, and a ``WAIT_LIMIT`` of 0xFFFF written then must drain the slot (DR-35)
      -
    * - ``regs``
      - reset values, read and write, ``wstrb``, unmapped addresses, a read and a write
@@ -76,9 +87,21 @@ until taken). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watc
      - random traffic, enables and latencies, seeds 1 to 3
      -
 
-The figures are from the full sign-off of run 14 (``signoff run signoff/evs.toml
---record`` on the files of commit 6ceb716), whose gate simulation also ran every run on
-the synthesized and the routed netlist. All twelve runs take about 2.5 s in the simulator together.
+The figures are from the full sign-off of run 18 (``make signoff SIGNOFF_FLAGS=--record``
+in a clean checkout of commit 7786075), whose gate simulation also ran every run on
+the synthesized and the routed netlist. All twelve runs take about 5 s in the simulator together, the ``drain`` run (81,000 cycles)
+about half of it.
+
+The wait of 71,000 cycles failed on the RTL of commit 7d7edb3: the wait age stopped at
+0xFFFF, and a ``WAIT_LIMIT`` of 0xFFFF never drained the slot (DR-35). With a saturated
+age counted as exceeding every limit (commit 46e4c08) the slot drains 28 cycles after
+the write. The fairness case was seen to fail on a scratch RTL whose grant arbiters
+never advance (a slot granted only after 35 grants of other slots), and it took a
+pile-up over all 32 slots to show that: two gentler versions passed on the same scratch
+RTL. The turn-taking case failed on a scratch RTL whose offer pointer never moves, the
+DR-16 case on one whose swap search takes the last pending flow of the list, and the
+long wait on one without the age's saturation and with 16-bit counters. The 32-bit
+counters cannot wrap in a run of this length, so their wrap is not reached.
 
 The DR-25 case failed on the RTL before the swap-read aging (commit 154d728): the
 arriving flow's network and application events issued only after the busy traffic
@@ -106,13 +129,13 @@ in the RTL").
 Coverage and mutants
 --------------------
 
-From the sign-off run named above: lines 99.3% and branches 97.3% (bar 90%), control
-mutants 15 of 20 caught (bar 14) and all mutants 28 of 30 (bar 26). The lines and
-branches not reached are the two paths that drop a swap whose resident flow turned busy
-again, an aged swap read held back by a miss-path write, a ``WAIT_LIMIT`` write with
-only one byte strobe, and a wait age at its saturation. The survivors were each examined and are
-listed with the reason that no test catches them. The draw follows the RTL, so the
-numbers differ from the earlier runs'.
+From the sign-off run named above: lines 100% (546 of 546) and branches 98.7% (220 of
+223, bar 90%), control mutants 15 of 20 caught (bar 14) and all mutants 28 of 30 (bar
+26). The branches not reached are an aged swap read held back by a miss-path write and
+a ``WAIT_LIMIT`` write with one byte strobe in each of its two bytes. The two paths
+that dropped a swap, unreachable by any input, were removed from the RTL (DR-36). The
+survivors were each examined and are listed with the reason that no test catches them.
+The draw follows the RTL, so the numbers differ from the earlier runs'.
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +159,17 @@ numbers differ from the earlier runs'.
      - a flow that enters the miss path again reads one edge after the earlier write
        has landed, so the stage bit is redundant by one cycle
    * - 98
-     - bit 2 of the zero that restarts a swap read's wait count stuck at 0
-     - the bit is 0 already, so the design is unchanged
+     - bit 2 of the constant 0 that ``swap_wait_q`` restarts from, stuck at 0
+     - the constant bit is 0 already, so the mutant is the design itself, and the
+       sign-off's proof of that did not finish within its time limit. The register bit
+       ``swap_wait_q[2]`` is not constant: it is 1 from the fifth cycle of waiting on,
+       and a scratch RTL with it held at 0 never ages a swap read and fails the DR-25
+       case of the ``swap`` run (flow 40 not issued within 64 cycles)
    * - 105
      - an enqueue waits for the refill to return instead of for its read grant
      - visible only as a later issue of a stalled event, which the interface
        describes but the bench does not judge
-   * - 107
+   * - 109
      - the enqueue write always first over a refill read
      - in the A-step the refill-first select is tied to write-first by its ECO tie
        cell, so the two are the same; a B-step bench catches it
@@ -164,7 +191,7 @@ Own checks
 ----------
 
 ``make checks`` runs the scripts in ``checks/`` on the routed design (the results below
-are from the layout of run 14), and ``make
+are from the layout of run 18, in the same clean checkout), and ``make
 checks-selftest`` shows each of them failing on a bad input made from the good layout
 by ``tests/cases/checks/make_cases.py``.
 
@@ -182,7 +209,8 @@ by ``tests/cases/checks/make_cases.py``.
    * - ``check-utilization``
      - SLVT share, spare gate and flop area, distance of each spare kind to every core
        point
-     - pass: SLVT 2.3%, spares 0.64% and 0.49%, reach 18.9 and 19.6 um
+     - pass: SLVT 2.0%, spares 0.65% and 0.50%, reach 18.9 and 19.6 um over the free
+       spares
    * - ``check-scan``
      - 16 chains within one flop, lockup latch at the clock move, no chain ending on a
        synchronizer's first stage
@@ -190,7 +218,7 @@ by ``tests/cases/checks/make_cases.py``.
    * - ``check-clock``
      - skew and insertion per clock and corner against a budget of 62.5 ps skew (5% of
        the period) and 625 ps insertion
-     - pass: clk skew 53.7 ps and insertion 356 ps at the slow corner
+     - pass: clk skew 51.5 ps and insertion 468 ps at the slow corner
    * - ``check-scan-shift``
      - a pattern shifted through all 16 chains of the final netlist
      - pass
@@ -229,10 +257,10 @@ not written yet.
 Not covered
 -----------
 
-The bench does not judge fairness within a type or the turn-taking of types within a
-slot, which the pins do not show directly; only the watchdogs cover starvation.
-Counter wrap and ``MAX_WAIT`` saturation need more than 65,535 cycles and are not
-reached. The drain with several busy waiting flows ahead of a full one (DR-16) has no
-run. The paths that drop a swap because its resident flow turned busy again are never
-reached. Equivalence covers functional mode only, with scan held off. The B-step changes
-have no bench yet.
+The 32-bit counters do not wrap in any run, which would take about 4 x 10^9 cycles.
+Turn-taking of the types within a slot is judged at latency 8 only: at shorter
+latencies a refill can outlast the mask, and the pins cannot show whether a type is
+waiting. Fairness is judged in one pile-up over all 32 slots on the network type. An
+aged swap read held back by a miss-path write, and a ``WAIT_LIMIT`` write with one
+byte strobe, are not reached. Equivalence covers functional mode only, with scan held
+off. The B-step changes have no bench yet.
