@@ -25,6 +25,10 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 12     final         +44.9  0    +9.9   0         0      9,552      `signoff-first.rst`_
 13     final         +40.9  0    +10.8  0         0      9,628      `signoff-first.rst`_
 14     final         +36.3  0    +10.9  0         0      9,600      `rtl-swap-age.rst`_
+15     final         +27.9  0    +10.6  0         0      9,380      `cts-hold-buffers.rst`_
+16     final         +73.8  0    +10.3  0         0      9,409      `cts-hold-buffers.rst`_
+17     final         +27.3  0    +11.0  0         0      9,466      `cts-hold-buffers.rst`_
+18     final         +37.0  0    +9.8   0         0      9,424      `cts-hold-buffers.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
@@ -36,7 +40,13 @@ Runs 11 to 13 give the slack on extracted parasitics after detailed routing,
 the router's violations and the standard-cell area after fill (fill and taps
 not counted). Run 9 stopped at the clock tree, and run 10 at the start of
 detailed routing. Run 14 is the RTL with swap-read aging (51,005 cells) in the
-frozen outline.
+frozen outline. Runs 15 and 16 stitch the scan chains again after the clock tree
+and clock the macros ahead of their input registers, on run 14's netlist, and run 17
+is the same flow on the final A-step RTL (51,017 cells), with the fix of DR-35 and
+without the unreachable swap drop of DR-36. Run 18 times the ECO hooks as unknown in
+every session (DR-37), and its slack includes those paths. It is the final A-step,
+signed off in ``make signoff`` from a clean checkout of commit 7786075. The B-step's
+metal change of run 18 is recorded in `bstep-eco.rst`_.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -45,3 +55,5 @@ frozen outline.
 .. _route-macro-tracks.rst: route-macro-tracks.rst
 .. _signoff-first.rst: signoff-first.rst
 .. _rtl-swap-age.rst: rtl-swap-age.rst
+.. _cts-hold-buffers.rst: cts-hold-buffers.rst
+.. _bstep-eco.rst: bstep-eco.rst

@@ -7,16 +7,16 @@ evs,bench_peak_issues,4
 evs,bench_sustained_rate,3.56
 evs,bench_workload_end_ns,4108
 evs,bench_workload_start_ns,1108
-evs,cell_area_um2,9600.03
+evs,cell_area_um2,9424.23
 evs,core_area_um2,30908.7
 evs,die_area_um2,30908.7
 evs,excepted_endpoints,8
 evs,exceptions,10
-evs,hold_slack_ns,0.010121
+evs,hold_slack_ns,0.009545
 evs,max_delays_ns,13.75
 evs,period_ns,1.25
-evs,power_mw,66.22
-evs,setup_slack_ns,0.046163
-evs,synth_cells,51005
+evs,power_mw,66.2652
+evs,setup_slack_ns,0.092177
+evs,synth_cells,51017
 evs,timed_endpoints,51544
-evs,wire_length_um,487666
+evs,wire_length_um,529241

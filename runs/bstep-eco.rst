@@ -1,0 +1,69 @@
+B-step: the metal-only change of run 18
+=======================================
+
+The B-step is made by ``make bstep`` (``flow/bstep.tcl``) on the routed A-step of
+run 18. It connects spare cells and the hook nets, and changes no instance. Its RTL
+is ``eco/rtl.patch`` on the frozen A-step RTL.
+
+The first attempt ran on the A-step of run 17 and missed setup by 34.9 ps at the slow
+corner, on the paths from the application skid's new select into the skid's count and
+ready. Those paths run through the arbiters' refill-first input, which the A-step ties
+low, and the timer had taken them as constants in every A-step session, so no repair
+had seen them (DR-37). The A-step flow now times the hooks' loads as unknown in both
+modes and keeps each hook as one tie and one net. Run 18 is the A-step built that way,
+and the same change on it meets every scene with the A-step's own margins.
+
+Spares and routing
+------------------
+
+The change takes 22 spares (``doc/spares_b.txt`` lists each with its net, change and
+distance, and what stays free in every cluster):
+
+* refill first: an AO21 and a scan flop beside each of the four skids, 7 to 18 um from
+  the point they serve. The select drives its two arbiters directly.
+* stall flag: two of the four flops beside the register block, an AND2, a NAND3, two
+  inverters, two OA21 and one OR2 repeater, from clusters 33 to 37.
+* hold: five spare buffers and OR2 gates in series on ``status_pending``'s inverted
+  output, which crosses from ``ctl_clk`` to ``clk`` with 75 ps of uncertainty and
+  missed hold by 51 ps before them.
+
+The six new flops join the scan chains, each into a different chain of 770 flops,
+which then has 771. 62 nets were routed again. The detailed router also moved the wires
+of 2 nets outside the change (``_026449_`` and ``_045815_``) to make room, and left no
+DRC marker.
+
+Timing, extracted, in ps:
+
+=========================  ========  ========
+scene                      before    after
+=========================  ========  ========
+slow setup WNS             37.0      37.0
+slow hold WNS              42.7      42.7
+fast setup WNS             361.3     361.4
+fast hold WNS              9.8       9.8
+shift slow setup WNS       4746.2    4746.1
+shift fast hold WNS        13.4      13.4
+=========================  ========  ========
+
+The new paths have at least 67.6 ps of setup and 18.8 ps of hold in every scene.
+
+Checks
+------
+
+``make xor`` compares the two steps' GDS on every layer of the kit's layer map. Every
+layer below M1 is equal, fill included, and so is M1. The metal that changed is, as
+XOR area in um2: M2 2.6, M3 10.5, M4 9.1, M5 14.6, M6 6.0, M7 11.9, and under 0.3 on
+each via layer V1 to V6. ``make xor-selftest`` fails the XOR on the A-step's GDS with
+one flop moved by one site, as it must (12 layers below M1 differ).
+
+``make bstep-equiv`` proves the B-step netlist equal to the patched RTL (EQUIVALENT,
+exit 0), with the six new registers paired with their spare flops. With one of the
+change's AND2 gates made an OR2 it reports NOT-EQUIVALENT.
+
+``make checks-b`` passes on the B-step layout: 16 chains of 770 or 771 flops (12,331),
+shift through every chain, spare reach 18.9 um for gates and 19.6 um for flops over the
+614 gates and 124 flops still free, clock skew 51.4 ps, and the four-state reset check
+on the patched RTL and the B-step netlist.
+
+The B-step's bench patch and its sign-off (``signoff/evs_b.toml``) have not run on this
+layout yet.
