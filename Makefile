@@ -435,6 +435,9 @@ model:
 signoff: all
 	signoff run signoff/evs.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks checks-selftest
+	$(MAKE) --no-print-directory bstep bstep-synth bstep-sources views-b
+	signoff run signoff/evs_b.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
 
 # Supply feed sensitivity: the static drop with the chip feeding every other
 # bump row, 100 um apart for each rail

@@ -1,0 +1,342 @@
+Integration notes for eysturoy-evs
+==================================
+
+``evs`` is a flat hard macro of 78.624 x 393.120 um in ASAP7. It sits between the
+parser and host-queue block on its west edge and the event processors on its east edge,
+with the register port, clocks, resets and scan pins on its south edge. It runs on
+``clk`` at 800 MHz and ``ctl_clk`` at 400 MHz, takes its supply from straps on M9, and
+uses M1 to M7 for its signals. The behaviour at the ports and registers is specified
+in *Interface of eysturoy-evs*, and the derivations behind the figures below are in
+*eysturoy-evs specification*.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.024 x 0.084 um on the block's edge. The pin list
+``doc/pins.txt`` gives each pin's edge, order along the edge, layer and position, and
+the supply straps, and is written from the final layout by ``make pins``. The bits of a
+bus are not in index order along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span (um)
+   * - west
+     - network, application and timer ingress
+     - 129
+     - M4
+     - y 173.676 to 193.356
+   * - east
+     - feedback ingress and the four issue ports
+     - 211
+     - M4
+     - y 156.588 to 236.556
+   * - south
+     - register port, clocks, resets, ``scan_en`` and 16 scan pairs
+     - 143
+     - M5
+     - x 18.732 to 77.484
+   * - north
+     - none
+     - 0
+     -
+     -
+
+On the south edge ``clk`` and ``ctl_clk`` are side by side at x = 47.820 and 47.724 um,
+and the scan pins go in pairs, chain 0 westmost.
+
+Clocks
+------
+
+Both clocks come from the chip's clock controller, which makes ``ctl_clk`` by dividing
+the source of ``clk``. At the pins every rising edge of ``ctl_clk`` must fall on a
+rising edge of ``clk``. The block times the paths between the two clocks as
+synchronous, in a window of 1.25 ns each way, with 75 ps of uncertainty. The skew
+between the two clock pins, jitter included, must therefore stay within 75 ps in either
+direction. Beyond that, the crossings of the final A-step (run 18) have 14.8 ps of slack for a
+``ctl_clk`` edge that arrives late and 54.4 ps for one that arrives early. There is no other
+clock, and no clock leaves the block.
+
+The block assumed 38 ps of setup and 8 ps of hold uncertainty on ``clk`` and 75 ps on
+``ctl_clk``. The two trees share no cell. Their insertion delay in run 18, from the pin
+to the clock pins of the registers and macros, nominal at each corner (``make
+checks``), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - slow corner
+     - fast corner
+   * - ``clk``
+     - 417 to 468 ps
+     - 246 to 278 ps
+   * - ``ctl_clk``
+     - 459 to 492 ps
+     - 243 to 261 ps
+
+With the block's 5% derates the ``clk`` registers are reached 483 to 518 ps after the
+pin at the slow corner, 504 ps on average.
+
+The port budgets below count from the mean arrival at the block's registers, so the
+chip's tree should deliver the neighbours' clock edge at that time.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the ``ctl_clk`` domain. Both are
+active low and asynchronous at the pins, and each is taken into its domain through a
+two-flop synchronizer, so it acts two or three cycles of its clock after the pin
+changes, in both directions. The pin is sampled, so the clocks must run during reset
+and a reset must stay low for at least three cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Clears the scheduler, its skids, slots, waiting lists, pipelines and counters,
+       and drops the events it holds. The issue ports go low. After release the block
+       clears its counts memory for 64 cycles and raises the ingress ready signals at
+       the 67th ``clk`` edge after the pin rises. The registers of ``ctl_clk`` keep
+       their values.
+   * - ``ctl_rst_n``
+     - Returns ``CTRL``, ``LATENCY`` and ``WAIT_LIMIT`` to their reset values, which
+       the scheduler takes up within 4 ``clk`` cycles. Traffic continues and no event
+       is lost. A register response that is owed is dropped.
+
+While either domain is in reset the register port accepts no request. The timing
+constraint of each reset pin is a maximum delay of one period of its clock to the
+synchronizer's first stage, with no hold check.
+
+Port budgets
+------------
+
+Every input goes into a register beside its pin and every output comes from one. The
+constraints give each port a delay outside the block against the mean clock arrival at
+the block's registers. In run 18 the port registers are clocked within 16.9 ps of that
+mean (sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - ports
+     - clock
+     - outside, max
+     - outside, min
+   * - ingress inputs (``<t>_in_valid``, ``<t>_in_flow``, ``<t>_in_field``)
+     - ``clk``
+     - 500 ps
+     - 0
+   * - ``<t>_in_ready`` and issue outputs
+     - ``clk``
+     - 560 ps
+     - 0
+   * - register port inputs and outputs
+     - ``ctl_clk``
+     - 1,250 ps
+     - 0
+   * - ``scan_in`` and ``scan_out`` in functional mode
+     - ``clk``
+     - 500 ps and 560 ps
+     - 0
+   * - every data and scan port in shift mode
+     - its clock
+     - 4,000 ps
+     - 0
+
+The block was closed with a load of 5 fF on every output (10 fF on the register
+port's outputs), with a ``BUFx2_ASAP7_75t_R`` driving each data input and a
+``BUFx4_ASAP7_75t_R`` each clock, reset and scan input. That leaves the block 712 ps
+from an ingress pin to its register, 652 ps from a register's clock edge to an ingress
+or issue output, and 1,175 ps each way on the register port. ``scan_en`` is held low in
+functional mode and high in shift mode.
+
+Some register port pins reach nothing. The two low address bits of each channel,
+``s_axil_wdata[31:16]`` and ``s_axil_wstrb[3:2]`` drive no register, since no register
+has writable bits above bit 15, and ``s_axil_bresp`` and ``s_axil_rresp`` are tied
+low. None of them has a timing arc.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, which run north to south over the full
+height, 1.6 um wide and 6 um apart for each net. There are 13 straps of each net, with
+the first VSS strap centred at x = 3.0 um and the first VDD strap at 5.6 um, and the
+pin list gives every one. The supply pins also carry the shapes of the block's grid on
+the layers below, which are not meant for connection.
+
+The chip must feed each rail in rows across the block, 50 um apart, with the VSS rows
+halfway between the VDD rows, and every row must connect to every M9 strap of its net.
+This is the feed that the block's static drop analysis assumes (*eysturoy-evs
+specification*, section "Supply feed"). Between two rows the current runs along the
+straps. By the specification's estimate that run costs 1.3 mV of the rail's 14 mV at
+50 um, and 5.1 mV with rows 100 um apart. The sign-off analysis of run 18 reads 1.25%
+on VDD and 0.83% on VSS with rows 50 um apart, and 1.85% and 1.53% with rows 100 um
+apart (``make ir-feed``). In the workload the block draws about 95 mA at 0.7 V (66 mW).
+
+The drop limit is 2% of the supply on each rail, and the block uses all of it,
+measured from its M9 pins. The drop in the chip's grid above those pins adds to it and
+belongs to the chip's own budget.
+
+Routing over the block and keep-outs
+------------------------------------
+
+The block's signals stay on M1 to M7, and M8 and M9 carry its supply mesh. The abstract
+LEF blocks every metal layer over the whole outline, so the chip routes no signal across
+the block. It reaches the block's supply from above M9, on the straps. The blockages
+reach 0.023 um and the M9 straps 0.009 um beyond the north and south edges, which a
+neighbour placed against those edges must leave clear. The west and east edges are
+flush with the outline.
+
+Scan
+----
+
+The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
+A-step (run 18) chains 0 to 4 hold 771 flops and chains 5 to 15 hold 770, 12,325 in
+all. The 116 ``ctl_clk`` flops sit at the tail of chain 15, behind the block's one
+lockup latch, which is clocked by ``clk``. The kit's scan flop has only an inverted
+output, so each flop passes the data inverted and a chain of odd length inverts it.
+
+In shift mode ``scan_en`` is high, both clocks run at 100 MHz with aligned rising
+edges, and every clock gate is open. ``scan_out`` is low in functional operation.
+
+Register port
+-------------
+
+The register port is an AXI4-Lite slave on ``ctl_clk`` with a 12-bit byte address and
+32-bit data, and without the protection signals. It takes one write and one read at a
+time and always responds OKAY. The register map and the access rules are given in
+*Interface of eysturoy-evs*, section "Registers". The fabric behind the port is
+distant, so each direction has 1.25 ns outside the block.
+
+A-step and B-step
+-----------------
+
+The B-step is a metal-only change of the A-step. Its layers below M1 are those of the
+A-step, and it adds, moves or resizes no instance and keeps the clock tree. It makes
+two changes, which are always on.
+
+1. Refill first. While a type's skid holds two events or fewer, a pending refill read
+   of that type takes its backlog macro ahead of an enqueue write. In the A-step the
+   enqueue write always goes first.
+2. Stall flag. ``STATUS[31]`` becomes a sticky flag that is set when an enqueue stalls
+   on a full flow, and a read of ``STATUS`` returns and clears it. In the A-step the
+   bit reads 0.
+
+No pin changes, and ``make pins`` requires both steps to give the same pin list. The
+B-step's new logic loads the ingress skid counts. Its read-back gives the same figures
+as the A-step's within 0.2 ps at the ports it lists; the two models were not compared
+arc by arc. ``make handoff-check-b``
+reads the B-step's views back in the same way as the A-step's.
+
+The B-step takes its cells from the spare clusters. It uses six spare scan flops, the
+four refill selects and the two flops of the stall flag, and gates from the nearest
+clusters, and its ECO lists every spare that it connects. The six flops join chains of
+770 flops, which then hold 771 and invert their data, so the scan patterns of the two
+steps differ.
+
+Hand-off views
+--------------
+
+``make views`` builds the A-step's views in ``build/flow/views`` and ``make views-b``
+the B-step's in ``build/flow_b/views``, from each step's final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``evs.odb``, ``evs.def``
+     - the final layout
+   * - ``evs.gds``
+     - the layout merged with the kit's cells; the nine SRAM macros are empty cells,
+       since the kit's macros have no drawing
+   * - ``evs.lef``
+     - the abstract, with the pins and a blockage on every layer
+   * - ``evs_slow.lib``, ``evs_typical.lib``, ``evs_fast.lib``
+     - timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+   * - ``evs.v``, ``evs_physical.v``
+     - the netlist, and the netlist with taps, fillers and supply connections
+   * - ``evs.spef``
+     - the parasitics, for every corner, since the kit has one set of extraction
+       rules
+   * - ``evs_func.sdc``, ``evs_shift.sdc``
+     - the constraints of the functional and the shift mode
+   * - ``evs_pins.txt``
+     - the pin list
+
+Each model is written in a session of its own. Its setup and hold checks already hold
+the block's 5% derate on the paths inside, while its clock-to-output arcs and clock
+tree delays are nominal and take the chip's derates. The SRAM macros have a typical
+view only, so every figure that passes through them is an estimate.
+
+Read-back
+---------
+
+``make handoff-check`` reads the views of the slow and the fast corner, each in a fresh
+session, with the kit's technology LEF, the block's LEF and its Liberty, as the chip
+would. The typical model is not read back. It checks every LEF
+pin against the pin list (edge, direction, layer, position and order) and fails on any
+difference. It then times the model in a wrapper, and the routed block flat on its
+parasitics, both with the clocks, derates, case analysis and loads of the block's SDC,
+no uncertainty and zero delay outside every port, and sets the two side by side port by
+port. The timing differences are reported and not judged. The resets are timed as
+inputs of their clock, as the model gives them.
+
+On the A-step layout of run 18 every pin agreed, and the model's figures less the flat
+block's were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - figure
+     - ports
+     - largest difference, slow
+     - largest difference, fast
+   * - input setup
+     - 229
+     - +0.15 ps (``s_axil_araddr[4]``)
+     - +0.11 ps (``s_axil_araddr[4]``)
+   * - input hold
+     - 227
+     - 0.00 ps
+     - 0.00 ps
+   * - output, latest change
+     - 225
+     - +1.24 ps (``tmr_out_field[14]``)
+     - +0.68 ps (``scan_out[15]``)
+   * - output, earliest change
+     - 225
+     - -0.85 ps (``scan_out[15]``)
+     - -0.27 ps (``s_axil_rdata[11]``)
+   * - ``clk`` arrival, earliest and latest
+     -
+     - +20.83 and -23.41 ps
+     - +12.29 and -13.88 ps
+   * - ``ctl_clk`` arrival, earliest and latest
+     -
+     - +22.96 and -24.59 ps
+     - +12.17 and -13.04 ps
+
+The B-step's views of the same run give the same pin list, and the same figures against
+its own flat block within 0.2 ps. The two steps' models were not compared arc by arc.
+
+The ports agree within 1.25 ps. The clock arrivals differ by the derate, which the
+model's clock tree delays do not carry: at the slow corner the model gives ``clk`` 417
+to 468 ps, and the flat block 396 to 492 ps. A chip that balances its tree to the
+model's latency should allow for the block's 5% derate. Ports without a figure in
+either session are left out: ``scan_en``, which is constant in functional mode, the 22
+register port inputs that reach no register and the four tied response bits. The two
+resets have no hold figure.
