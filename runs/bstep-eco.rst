@@ -65,5 +65,18 @@ shift through every chain, spare reach 18.9 um for gates and 19.6 um for flops o
 614 gates and 124 flops still free, clock skew 51.4 ps, and the four-state reset check
 on the patched RTL and the B-step netlist.
 
-The B-step's bench patch and its sign-off (``signoff/evs_b.toml``) have not run on this
-layout yet.
+Sign-off
+--------
+
+``signoff run signoff/evs_b.toml`` on this layout, without a B-step bench yet, ended
+SIGNOFF FAIL with 22 checks passed. Every layout check passed: ``frozen`` found 0
+changes to ports, pins, pin order, outline, placement, base layers and clock tree;
+``equiv`` and ``rtl`` passed against the patched RTL; ``slack`` read setup +82.2 ps
+at the slow corner in ``func`` (the A-step's +92.2 ps, less what the now driven hooks
+cost) and hold +9.5 ps; DRC, LVS, routing, clocks, electrical and the constraints'
+checks passed. The failed checks are the ones that run the bench, which still expects
+``STATUS[31]`` to read 0 and so fails on the B-step RTL: ``bench``, ``gatesim``,
+``coverage`` and ``mutants``, ``power`` and ``ir`` (which take the workload's
+activity), ``goals`` (whose bench figures were not measured) and ``record`` (no
+figures of ``evs_b`` yet). The B-step's bench patch (``eco/tb.patch``) is not part of
+this run.
