@@ -136,3 +136,10 @@ sources.VSS = [
   ["M9", 3.0, 300.0], ["M9", 9.0, 300.0], ["M9", 15.0, 300.0], ["M9", 21.0, 300.0], ["M9", 27.0, 300.0], ["M9", 33.0, 300.0], ["M9", 39.0, 300.0], ["M9", 45.0, 300.0], ["M9", 51.0, 300.0], ["M9", 57.0, 300.0], ["M9", 63.0, 300.0], ["M9", 69.0, 300.0], ["M9", 75.0, 300.0],
   ["M9", 3.0, 350.0], ["M9", 9.0, 350.0], ["M9", 15.0, 350.0], ["M9", 21.0, 350.0], ["M9", 27.0, 350.0], ["M9", 33.0, 350.0], ["M9", 39.0, 350.0], ["M9", 45.0, 350.0], ["M9", 51.0, 350.0], ["M9", 57.0, 350.0], ["M9", 63.0, 350.0], ["M9", 69.0, 350.0], ["M9", 75.0, 350.0],
 ]
+
+# The B-step's own target: with one type's position-1 writes at one event in
+# every second cycle into one macro, no refill keeps its flow waiting longer
+# than the latency window of 8 cycles.
+[[goal]]
+figure = "bench_refill_wait_cycles"
+max = 8
