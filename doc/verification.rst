@@ -230,7 +230,12 @@ B-step test plan
 ----------------
 
 The B-step's bench runs every run above on the patched RTL and adds these cases. It is
-not written yet.
+``eco/tb.patch``, which ``make bstep-sources`` applies to a copy of the bench. On the
+B-step RTL all twelve runs pass with every A-step figure unchanged, and ``FIGURE
+refill_wait_cycles`` reads 8 (at one position-1 write in every second cycle into one
+macro, against a bound of 8) and ``FIGURE refill_wait_line_rate_cycles`` 16 (at one per
+cycle, DR-29). The same workload has not been measured on the A-step RTL, and the
+B-step's coverage, mutants and gate simulation with this bench have not run.
 
 .. list-table::
    :header-rows: 1
@@ -263,4 +268,4 @@ latencies a refill can outlast the mask, and the pins cannot show whether a type
 waiting. Fairness is judged in one pile-up over all 32 slots on the network type. An
 aged swap read held back by a miss-path write, and a ``WAIT_LIMIT`` write with one
 byte strobe, are not reached. Equivalence covers functional mode only, with scan held
-off. The B-step changes have no bench yet.
+off. The B-step's bench has run on its RTL only, not yet in its full sign-off.
