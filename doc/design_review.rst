@@ -343,7 +343,9 @@ but no target is missed.
      - None in the design, because this follows from the required threshold of two
        events. The specification states the behaviour, and the B-step bench measures
        the refill wait both below that rate and at exactly one event per cycle.
-     - B-step bench, refill workload at both rates (``FIGURE refill_wait_cycles``)
+     - B-step bench, refill workload at both rates (``FIGURE refill_wait_cycles``),
+       which reads 8 and 16 cycles on both steps, and the directed refill case of
+       ``popenq`` (g + 6 on the B-step, g + 14 on the A-step)
    * - 30
      - A miss-path event enters its macro, and in the next cycle a pop raises a
        refill of another flow of that macro. The miss-path read then meets the refill,

@@ -229,13 +229,35 @@ by ``tests/cases/checks/make_cases.py``.
 B-step test plan
 ----------------
 
-The B-step's bench runs every run above on the patched RTL and adds these cases. It is
-``eco/tb.patch``, which ``make bstep-sources`` applies to a copy of the bench. On the
-B-step RTL all twelve runs pass with every A-step figure unchanged, and ``FIGURE
-refill_wait_cycles`` reads 8 (at one position-1 write in every second cycle into one
-macro, against a bound of 8) and ``FIGURE refill_wait_line_rate_cycles`` 16 (at one per
-cycle, DR-29). The same workload has not been measured on the A-step RTL, and the
-B-step's coverage, mutants and gate simulation with this bench have not run.
+The B-step's bench is ``eco/tb.patch``, which ``make bstep-sources`` applies to a copy
+of the bench. On the B-step RTL all twelve runs pass with every A-step figure
+unchanged. Apart from its own cases, the bench judges ``STATUS[31]`` on every ``STATUS``
+read from the pins alone: a stall needs three events of one flow and type accepted and
+not yet issued, so a read whose window holds no such cycle must return 0, and a read
+after a stall that a case plans must return 1. The flag cases in ``regs`` and ``rst``
+place single stalls at each edge from T - 3 to T + 3 around the capture edge T, with
+the flag clear and set, read at the fastest rate (one read every 6 ``clk`` edges), and
+apply each reset alone with the flag set, around a read (DR-31, DR-32). The refill
+cases in ``popenq`` are a directed refill meeting position-1 writes at network latency
+1, where the flow must be granted again 6 edges after its pop while the skid holds two
+events or fewer, and a workload of position-1 writes into one macro. The workload reads
+``FIGURE refill_wait_cycles`` 8 at one event in every second cycle (bound 8) and
+``FIGURE refill_wait_line_rate_cycles`` 16 at one per cycle.
+
+On the A-step RTL the same workload reads 8 and 16 as well, so the workload does not
+show refills starved on the A-step. Every position-1 write needs a refill before its
+flow can take another write, so the writes cannot run ahead of the refills, and at one
+event per cycle the macro holds both steps to half the rate, where the required
+threshold of two events makes the B-step behave like the A-step (DR-29). The refill
+order shows only in the directed case, which grants the flow again at g + 6 on the
+B-step and at g + 14 on the A-step. Each new check was seen to fail on a scratch copy of
+the RTL: the flag's clear moved one edge after T in both forms of DR-24 and DR-26, a set
+one edge late, a flag kept through ``rst_n`` or cleared by ``ctl_rst_n``, the select
+tied low or high, and the select loaded from the current count (DR-28). The bound was
+seen to fail on a workload of five events per 8-cycle frame. A ``ctl_clk`` reset that
+acts at the capture edge itself is not reached, and the flag model judges no read in
+the random runs. The B-step's coverage, mutants and gate simulation with this bench
+have not run.
 
 .. list-table::
    :header-rows: 1
