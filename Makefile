@@ -81,6 +81,7 @@ EQUIV_SELFTEST := $(EQUIV)/selftest
 CI_BUILD := build/ci
 CI_THREADS := 4
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+CI_SIGNOFF_CHECKS_B := lock,design,bench
 
 .PHONY: ci equiv equiv-selftest place-checks place-checks-selftest
 
@@ -89,6 +90,7 @@ ci:
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_BUILD)/times.txt
 	$(call ci_step,signoff,signoff run signoff/evs.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff -j $(CI_THREADS))
+	$(call ci_step,signoff-b,$(MAKE) --no-print-directory bstep-sources && signoff run signoff/evs_b.toml --only $(CI_SIGNOFF_CHECKS_B) --out $(CI_BUILD)/signoff-b -j $(CI_THREADS))
 	$(call ci_step,place,$(MAKE) --no-print-directory place)
 	$(call ci_step,place-checks,$(MAKE) --no-print-directory place-checks)
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
@@ -431,12 +433,14 @@ model:
 
 # Every result from the committed files, the sign-off command on the routed
 # layout, and the project's own checks with their self-tests.
+SIGNOFF_THREADS := 8
+
 .PHONY: signoff
 signoff: all
-	signoff run signoff/evs.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/evs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks checks-selftest
 	$(MAKE) --no-print-directory bstep bstep-synth bstep-sources views-b
-	signoff run signoff/evs_b.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/evs_b.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
 
 # Supply feed sensitivity: the static drop with the chip feeding every other
