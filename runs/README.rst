@@ -29,6 +29,7 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 16     final         +73.8  0    +10.3  0         0      9,409      `cts-hold-buffers.rst`_
 17     final         +27.3  0    +11.0  0         0      9,466      `cts-hold-buffers.rst`_
 18     final         +37.0  0    +9.8   0         0      9,424      `cts-hold-buffers.rst`_
+18b    metal ECO     +37.0  0    +9.8   0         0      9,424      `bstep-eco.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
@@ -45,8 +46,10 @@ and clock the macros ahead of their input registers, on run 14's netlist, and ru
 is the same flow on the final A-step RTL (51,017 cells), with the fix of DR-35 and
 without the unreachable swap drop of DR-36. Run 18 times the ECO hooks as unknown in
 every session (DR-37), and its slack includes those paths. It is the final A-step,
-signed off in ``make signoff`` from a clean checkout of commit 7786075. The B-step's
-metal change of run 18 is recorded in `bstep-eco.rst`_.
+signed off in ``make signoff`` from clean checkouts of commits 7786075 and 9aaa36f,
+which rebuilt the same netlist. Row 18b is the
+B-step, the metal change of run 18 (`bstep-eco.rst`_), with the same placed cells and
+its area unchanged.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst

@@ -68,15 +68,45 @@ on the patched RTL and the B-step netlist.
 Sign-off
 --------
 
-``signoff run signoff/evs_b.toml`` on this layout, without a B-step bench yet, ended
-SIGNOFF FAIL with 22 checks passed. Every layout check passed: ``frozen`` found 0
-changes to ports, pins, pin order, outline, placement, base layers and clock tree;
-``equiv`` and ``rtl`` passed against the patched RTL; ``slack`` read setup +82.2 ps
-at the slow corner in ``func`` (the A-step's +92.2 ps, less what the now driven hooks
-cost) and hold +9.5 ps; DRC, LVS, routing, clocks, electrical and the constraints'
-checks passed. The failed checks are the ones that run the bench, which still expects
-``STATUS[31]`` to read 0 and so fails on the B-step RTL: ``bench``, ``gatesim``,
-``coverage`` and ``mutants``, ``power`` and ``ir`` (which take the workload's
-activity), ``goals`` (whose bench figures were not measured) and ``record`` (no
-figures of ``evs_b`` yet). The B-step's bench patch (``eco/tb.patch``) is not part of
-this run.
+The first ``signoff run signoff/evs_b.toml`` on this layout ran before the B-step bench
+existed and ended SIGNOFF FAIL with 22 checks passed. Every layout check passed, and
+the checks that run the bench failed, because the A-step bench expects ``STATUS[31]``
+to read 0: ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power`` and ``ir``
+(which take the workload's activity), ``goals`` and ``record``.
+
+With the bench patch (``eco/tb.patch``) the same layout ended SIGNOFF PASS. ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 9aaa36f rebuilt both
+steps, with the same netlists, and recorded the same figures for both, and ``signoff
+run --release`` passed on both at commit 59562b0. From the clean checkout::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF PASS evs_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================  ==========  ==========
+figure                     A-step      B-step
+=========================  ==========  ==========
+setup slack, SS ``func``   +92.2 ps    +82.2 ps
+hold slack, FF             +9.5 ps     +9.5 ps
+drop VDD / VSS             1.25/0.83%  1.25/0.83%
+power                      66.3 mW     66.3 mW
+synthesized cells          51,017      51,154
+routed nets changed        \-          74
+``refill_wait_cycles``     8           8 (at most 8)
+mutants caught             28/30       28/30
+control mutants caught     15/20       16/20
+=========================  ==========  ==========
+
+The sign-off's setup slack is 10 ps lower than the A-step's. Its worst path now ends
+at a select register, the spare flop that takes ``count > 2`` of the timer skid's
+next count. ``frozen`` counts 74 nets and 9 removed cells. Of the nets, 22 are new nets
+of the change, 43 existing nets have new wiring (the spares' tie nets, the reconnected
+loads and the 2 nets that the router moved), and 9 are the hook ties' nets, which are
+gone. The 9 cells are the hook tie cells. They stay placed, so placement and base
+layers read 0 changes, but their outputs are now open. The synthesized count is that
+of the patched RTL.
