@@ -17,7 +17,7 @@ diff -ru a/rtl/evs.sv b/rtl/evs.sv
        .accepted     (accepted_event[t])
      );
    end
-@@ -289,19 +291,14 @@
+@@ -289,20 +291,15 @@
  
    for (genvar b = 0; b < 2; b++) begin : g_backlog_bank
      for (genvar t = 0; t < TYPES; t++) begin : g_backlog_type
@@ -33,12 +33,13 @@ diff -ru a/rtl/evs.sv b/rtl/evs.sv
        evs_backlog u_backlog (
          .clk             (clk),
          .rst_n           (rst_n_sync),
+         .test_enable     (scan_en),
 -        .refill_first    (refill_first),
 +        .refill_first    (refill_first[t]),
          .skid_occupancy  (occupancy[t]),
          .port_row        (head_flow[t][FLOW_W-1:1]),
          .port_field      (head_field[t]),
-@@ -404,15 +401,36 @@
+@@ -406,15 +403,36 @@
      .stalled     (stalled),
      .swaps       (swaps),
      .refills     (refills),
@@ -80,7 +81,7 @@ diff -ru a/rtl/evs.sv b/rtl/evs.sv
  
    evs_regs u_regs (
      .ctl_clk           (ctl_clk),
-@@ -445,6 +463,7 @@
+@@ -447,6 +465,7 @@
      .status_waiting    (status_waiting),
      .status_max_wait   (status_max_wait),
      .status_reserved   (status_reserved),

@@ -301,6 +301,7 @@ module evs
       evs_backlog u_backlog (
         .clk             (clk),
         .rst_n           (rst_n_sync),
+        .test_enable     (scan_en),
         .refill_first    (refill_first),
         .skid_occupancy  (occupancy[t]),
         .port_row        (head_flow[t][FLOW_W-1:1]),
@@ -342,6 +343,7 @@ module evs
   evs_swap u_swap (
     .clk             (clk),
     .rst_n           (rst_n_sync),
+    .test_enable     (scan_en),
     .wait_limit      (wait_limit_q),
     .miss_request    (miss_request),
     .head_flow       (head_flow),

@@ -13,6 +13,7 @@ module evs_backlog
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   // B-step hooks
   input  logic               refill_first,
@@ -152,12 +153,13 @@ module evs_backlog
   end
 
   evs_sram_sp u_sram (
-    .clk   (clk),
-    .ce    (ce_q),
-    .we    (we_q),
-    .addr  (addr_q),
-    .wdata (wdata_q),
-    .rdata (rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce_q),
+    .we          (we_q),
+    .addr        (addr_q),
+    .wdata       (wdata_q),
+    .rdata       (rdata)
   );
 
   // read tracking

@@ -11,6 +11,7 @@ module evs_swap
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_enable,
   input  logic [WAIT_W-1:0]               wait_limit,
 
   // ingress heads
@@ -280,6 +281,7 @@ module evs_swap
 
   evs_sram_tp u_counts (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (read_enable_q),
     .read_addr    (read_addr_q),
     .read_data    (read_data),
