@@ -106,6 +106,8 @@ module evs_swap
   logic [COUNT_ROW_W-1:0] write_addr_q;
   logic [WORD_W-1:0] write_data_q;
   logic [WORD_W-1:0] write_mask_q;
+  logic counts_write_clk;
+  logic counts_capture_clk;
 
   // sweep
   logic [COUNT_ROW_W-1:0] sweep_row_q;
@@ -114,6 +116,8 @@ module evs_swap
   logic [SLOTS-1:0][FPS-1:0][TAG_W-1:0] list_q;
   logic [SLOTS-1:0][FPS-1:0] pending_q;
   logic [SLOTS-1:0] pending_any;
+  logic [SLOTS-1:0] list_enable;
+  logic [SLOTS-1:0] list_clk;
 
   // swap engine
   swap_state_t state_q;
@@ -145,6 +149,7 @@ module evs_swap
 
   // ages
   logic [SLOTS-1:0][WAIT_W-1:0] age_q;
+  logic [SLOTS-1:0] age_clk;
   logic [GROUPS-1:0][WAIT_W-1:0] group_max_q;
   logic [SUPER_GROUPS-1:0][WAIT_W-1:0] super_max_q;
 
@@ -261,9 +266,19 @@ module evs_swap
     end
   end
 
+  // counts write registers
+  evs_clock_gate u_counts_write_gate (
+    .clk         (clk),
+    .enable      (sweep || merge_accept || counts_op),
+    .test_enable (test_enable),
+    .gated_clk   (counts_write_clk)
+  );
+
   // The swap clears the whole byte lane of the flow it brings in, in the
-  // same cycle as it reads the lane, since the read returns the old row.
-  always_ff @(posedge clk) begin
+  // same cycle as it reads the lane, since the read returns the old row. The
+  // gate opens only for the sweep, a merge or that clear, so the last branch
+  // needs no condition of its own.
+  always_ff @(posedge counts_write_clk) begin
     if (sweep) begin
       write_addr_q <= sweep_row_q;
       write_data_q <= '0;
@@ -272,7 +287,7 @@ module evs_swap
       write_addr_q <= merge_stage_q.flow[FLOW_W-1:3];
       write_data_q <= WORD_W'(held + 2'd1) << lane_offset;
       write_mask_q <= WORD_W'(2'b11) << lane_offset;
-    end else if (counts_op) begin
+    end else begin
       write_addr_q <= swap_flow_q[FLOW_W-1:3];
       write_data_q <= '0;
       write_mask_q <= WORD_W'(8'hFF) << {swap_flow_q[2:0], 3'd0};
@@ -291,10 +306,16 @@ module evs_swap
     .write_mask   (write_mask_q)
   );
 
-  always_ff @(posedge clk) begin
-    if (read_macro_q) begin
-      counts_q <= read_data;
-    end
+  // counts capture
+  evs_clock_gate u_counts_capture_gate (
+    .clk         (clk),
+    .enable      (read_macro_q),
+    .test_enable (test_enable),
+    .gated_clk   (counts_capture_clk)
+  );
+
+  always_ff @(posedge counts_capture_clk) begin
+    counts_q <= read_data;
   end
 
   // sweep after the clk reset
@@ -310,12 +331,29 @@ module evs_swap
     end
   end
 
+  // list clock of each slot
+  // A slot's list and pending bits change only at reset, at a swap commit of
+  // the slot and when the miss path marks one of its flows pending, so their
+  // clock runs only then.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_list_gate
+    assign list_enable[s] = !rst_n
+                         || (swap_commit && swap_slot_q == SLOT_W'(s))
+                         || (merge_accept && merge_stage_q.slot == SLOT_W'(s));
+
+    evs_clock_gate u_list_gate (
+      .clk         (clk),
+      .enable      (list_enable[s]),
+      .test_enable (test_enable),
+      .gated_clk   (list_clk[s])
+    );
+  end
+
   // pending bits
   for (genvar s = 0; s < SLOTS; s++) begin : g_pending
     assign pending_any[s] = pending_q[s] != '0;
 
     for (genvar e = 0; e < FPS; e++) begin : g_flow
-      always_ff @(posedge clk) begin
+      always_ff @(posedge list_clk[s]) begin
         if (!rst_n) begin
           pending_q[s][e] <= 1'b0;
         end else if (swap_commit && swap_slot_q == SLOT_W'(s) && swap_tag_q == TAG_W'(e)) begin
@@ -334,7 +372,7 @@ module evs_swap
   for (genvar s = 0; s < SLOTS; s++) begin : g_list
     localparam int SLOT_FLOWS = (LONG_SLOTS == 0 || s < LONG_SLOTS) ? FPS : FPS - 1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge list_clk[s]) begin
       if (!rst_n) begin
         for (int e = 0; e < FPS; e++) begin
           list_q[s][e] <= TAG_W'(e);
@@ -510,8 +548,19 @@ module evs_swap
   assign swap_event = swap_commit;
 
   // wait ages
+  // An age counts only while its slot has a pending flow, so its clock runs
+  // only then. The last pending bit of a slot is cleared by a swap commit of
+  // that slot, which clears the age in the same cycle, so a stopped age is
+  // always zero.
   for (genvar s = 0; s < SLOTS; s++) begin : g_age
-    always_ff @(posedge clk) begin
+    evs_clock_gate u_age_gate (
+      .clk         (clk),
+      .enable      (!rst_n || pending_any[s]),
+      .test_enable (test_enable),
+      .gated_clk   (age_clk[s])
+    );
+
+    always_ff @(posedge age_clk[s]) begin
       if (!rst_n || !pending_any[s] || (swap_commit && swap_slot_q == SLOT_W'(s))) begin
         age_q[s] <= '0;
       end else if (age_q[s] != '1) begin
