@@ -1143,6 +1143,57 @@ test enable on ``scan_en``). They gate the head registers (one gate per slot and
 type), the skid entries, the counters and the configuration registers. The tree builder
 keeps instantiated gates.
 
+Release 1.1 adds 76 gates for power. A macro draws the energy of its clock pin on every
+edge, enabled or not, and in the sustained workload the backlog macros are idle in 11%
+to 61% of the cycles and the counts macro in all of them. Each macro clock pin therefore
+gets a gate in its wrapper (``u_clock_gate`` in ``evs_sram_sp``, ``u_read_gate`` and
+``u_write_gate`` in ``evs_sram_tp``), enabled by the registered access enable that the
+macro already takes. The macro thus sees an edge in every cycle in which it reads or
+writes and in no other. Its models show that a cycle without enable changes nothing,
+because the read data is held and no row is written. In swap control, one gate per slot
+holds the slot's list and pending bits, which change only at reset, at a swap commit of
+the slot and when the miss path marks one of its flows pending. A second gate per slot
+holds the slot's wait age, which counts only while the slot has a pending flow, and two
+more hold the counts macro's write registers and its read capture. The lists, pending
+bits and ages keep their own load conditions, so their gates only remove edges at which
+they would not change. The gates of the counts registers open exactly when they load,
+so those registers take no condition of their own, as the counters do. The figures below are estimates from the activity of the release 1.0
+workload at the typical corner, at 1.21 fJ per cycle for an idle scan flop, 1.35 pJ
+per edge for a macro clock pin and 0.35 uW for a closed gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - group
+     - gates
+     - flops
+     - saving (mW)
+   * - backlog macro clocks
+     - 8
+     -
+     - 5.5
+   * - counts macro read and write clocks
+     - 2
+     -
+     - 4.3
+   * - swap lists and pending bits
+     - 32
+     - 2,560
+     - 2.5
+   * - wait ages
+     - 32
+     - 512
+     - 0.5
+   * - counts macro write registers and read capture
+     - 2
+     - 198
+     - 0.2
+
+The macro read data now starts at a gated clock. The tree builder must balance that
+leaf with the capture registers beside the macro, and the hold repair of the macro
+inputs sees the gate's delay on the macro side.
+
 The block has full scan in 16 chains, balanced to within one flop (about 760 flops each
 at 12,100 flops), stitched by location after the first global placement. In mode
 ``shift`` both clocks run at 10 ns and every clock gate is open. No chain ends on the
