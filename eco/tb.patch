@@ -302,7 +302,7 @@
        fail($sformatf("STATUS %h after drain, expected %0d resident slots and nothing waiting",
                       value, touched_slots()));
      register_check(ADDR_MAX_WAIT, 32'h0, 32'h0000_FFFF);
-@@ -1582,6 +1742,220 @@
+@@ -1582,6 +1742,305 @@
      end
    endtask
  
@@ -520,10 +520,95 @@
 +    case_end(label, errors_before);
 +  endtask
 +
++  // Refill bursts (R-6). In every 48-cycle period the network port sends 16
++  // events at one per cycle into the even slots' macro and then idles. Six
++  // flows hold their first network event as a head behind an application
++  // event of latency 15 and a timer event, so their second events are
++  // position-1 writes in the last six cycles of the burst. Flows 0 and 2
++  // each hold two network events behind a feedback event of latency 12 and
++  // pop the first, which leaves a refill, as those writes begin. The A-step
++  // gives every write the macro, so both refills wait for the burst to end.
++  // The skid holds one event during the burst and each refill that goes
++  // first leaves one more, so on the B-step the two refills take the skid to
++  // three, and a third refill in the same burst would wait as well.
++  task automatic refill_bursts();
++    localparam longint PERIOD = 48;
++    localparam longint PERIODS = 30;
++    localparam longint SETTLE = 4;
++    localparam longint WINDOW = 8;
++    localparam int POPPING = 2;
++    localparam int WRITERS = 6;
++    localparam longint WRITES_FROM = 2 * POPPING + WRITERS;
++    string label;
++    int errors_before;
++    longint start;
++    longint s;
++    longint worst;
++    longint ready_low;
++    int judged;
++
++    label = "refill bursts";
++    errors_before = errors;
++    register_write(ADDR_LATENCY, 32'h0000_C8F8);
++    for (int k = 0; k < POPPING + WRITERS; k++) send(T_FBK, 2 * k);
++    drain();
++
++    // each port in time order
++    record_start();
++    start = cycle + 20;
++    for (longint m = 0; m < PERIODS; m++) begin
++      s = start + PERIOD * m;
++      for (int j = 0; j < POPPING; j++) send(T_FBK, 2 * j, s - 4 + longint'(j));
++      for (int i = 0; i < WRITERS; i++) send(T_APP, 2 * (POPPING + i), s + longint'(i));
++      for (int i = 0; i < WRITERS; i++) send(T_TMR, 2 * (POPPING + i), s + 6 + longint'(i));
++      for (int j = 0; j < POPPING; j++) begin
++        send(T_NET, 2 * j, s + 2 * longint'(j));
++        send(T_NET, 2 * j, s + 2 * longint'(j) + 1);
++      end
++      for (int i = 0; i < WRITERS; i++) send(T_NET, 2 * (POPPING + i), s + 2 * POPPING + longint'(i));
++      for (int i = 0; i < WRITERS; i++) send(T_NET, 2 * (POPPING + i), s + WRITES_FROM + longint'(i));
++    end
++
++    while (cycle < start + PERIOD * SETTLE) @(posedge clk);
++    ready_low = 0;
++    while (cycle < start + PERIOD * PERIODS) begin
++      @(posedge clk);
++      if (!in_ready[T_NET]) ready_low++;
++    end
++    drain(6000);
++    record_check(label);
++
++    // the aim: the writes in a row, each pop as they begin
++    for (longint m = SETTLE; m < PERIODS; m++) begin
++      s = start + PERIOD * m;
++      for (int i = 0; i < WRITERS; i++)
++        if (transfer_edge(T_NET, 2 * (POPPING + i), 2 * int'(m) + 1) != s + WRITES_FROM + longint'(i))
++          fail($sformatf("%s: flow %0d wrote its second event at edge %0d, planned %0d", label, 2 * (POPPING + i),
++                         transfer_edge(T_NET, 2 * (POPPING + i), 2 * int'(m) + 1), s + WRITES_FROM + longint'(i)));
++      for (int j = 0; j < POPPING; j++)
++        if (issue_edge(T_NET, 2 * j, 2 * int'(m)) - 3 != s + WRITES_FROM + longint'(j))
++          fail($sformatf("%s: flow %0d popped at edge %0d, planned %0d", label, 2 * j,
++                         issue_edge(T_NET, 2 * j, 2 * int'(m)) - 3, s + WRITES_FROM + longint'(j)));
++    end
++
++    refill_waits(start + PERIOD * SETTLE, start + PERIOD * PERIODS, WINDOW, worst, judged);
++    $display("%s, 16 events then 32 idle cycles: %0d refills judged, longest wait %0d cycles, ready low in %0d cycles",
++             label, judged, worst, ready_low);
++    $display("FIGURE refill_wait_burst_cycles %0d", worst);
++    if (worst > WINDOW)
++      fail($sformatf("%s: a refill kept its flow %0d cycles after the pop, bound %0d", label, worst, WINDOW));
++    if (judged < POPPING * (PERIODS - SETTLE))
++      fail($sformatf("%s: only %0d grants left a refill", label, judged));
++    if (ready_low != 0)
++      fail($sformatf("%s: ready low in %0d cycles, so the bursts did not run at one event per cycle", label, ready_low));
++    register_write(ADDR_LATENCY, 32'h0000_8888);
++    case_end(label, errors_before);
++  endtask
++
    task automatic test_popenq();
      popenq_sweep();
      register_write(ADDR_LATENCY, 32'h0000_1010);
-@@ -1598,6 +1972,13 @@
+@@ -1598,6 +2057,14 @@
      refill_behind_miss_write();
      check_counters();
      check_settled();
@@ -532,12 +617,13 @@
 +    refill_first(1'b0);
 +    refill_first(1'b1);
 +    refill_rates();
++    refill_bursts();
 +    check_counters();
 +    check_settled();
    endtask
  
    // Another flow of the slot takes it over. Two more events of the flow on
-@@ -2433,6 +2814,238 @@
+@@ -2433,6 +2900,238 @@
      wait_past_counter_range();
    endtask
  
@@ -776,7 +862,7 @@
    task automatic test_regs();
      logic [31:0] value;
      logic [31:0] previous;
-@@ -2446,7 +3059,7 @@
+@@ -2446,7 +3145,7 @@
      register_check(ADDR_CTRL, 32'h0000_000F);
      register_check(ADDR_LATENCY, 32'h0000_8888);
      register_check(ADDR_WAIT_LIMIT, 32'h0000_0100);
@@ -785,7 +871,7 @@
      register_check(ADDR_MAX_WAIT, 32'h0, 32'h0000_FFFF);
      for (int k = 0; k < 15; k++) register_check(ADDR_ACCEPTED + 12'(4 * k), 32'h0);
  
-@@ -2529,7 +3142,7 @@
+@@ -2529,7 +3228,7 @@
      register_check(ADDR_SWAPS, 32'(flows.size()));
      register_check(ADDR_REFILLS, 32'h0);
      for (int t = 0; t < TYPES; t++) register_check(ADDR_STALL + 12'(4 * t), 32'h0);
@@ -794,7 +880,7 @@
      register_check(ADDR_MAX_WAIT, 32'h0, 32'h0000_FFFF);
  
      // one refill: two events held while the slot is masked
-@@ -2612,6 +3225,152 @@
+@@ -2612,6 +3311,152 @@
      drain();
      check_counters();
      check_settled();
@@ -947,7 +1033,7 @@
    endtask
  
    task automatic test_rst();
-@@ -2701,6 +3460,11 @@
+@@ -2701,6 +3546,11 @@
      drain(6000);
      check_counters();
      check_settled();

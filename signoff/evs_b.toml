@@ -143,3 +143,9 @@ sources.VSS = [
 [[goal]]
 figure = "bench_refill_wait_cycles"
 max = 8
+
+# The same window under bursts: 16 network events at one per cycle in every
+# 48 cycles, ending in six position-1 writes in a row as two refills wait.
+[[goal]]
+figure = "bench_refill_wait_burst_cycles"
+max = 8
