@@ -12,7 +12,8 @@ measured rates. DR-25 to DR-27 come from a second review of the plan after the f
 full layout, again by working cases through it. DR-28 to DR-34 come from a review of
 the B-step's section of the specification by a reviewer who saw only the requirements
 and that section. DR-35 and DR-36 were found by the bench cases that closed the
-last gaps of verification. DR-37 was found by the B-step's metal change.
+last gaps of verification. DR-37 was found by the B-step's metal change. R-6 comes
+from a review of the B-step's refill figures after release 1.0.
 
 Severity is high when an event can be lost, duplicated or held without end, medium when
 a stated figure, target or rule is missed, and low when the fault costs area or effort
@@ -422,6 +423,21 @@ but no target is missed.
      - Every A-step session times the hooks' loads as unknown in both modes, and the
        floorplan keeps each hook as one tie and one net (run 18).
      - B-step sign-off ``slack`` at every corner in both modes
+   * - R-6
+     - The B-step's goal does not show its change. ``refill_wait_cycles`` reads 8 on
+       both steps at one event in every second cycle and 16 on both at one per cycle.
+       Evenly spaced position-1 writes leave the A-step an idle macro cycle after each
+       one, and a steady line rate holds the skid at three, where both steps give the
+       writes the macro.
+     - medium
+     - The B-step bench adds a burst workload. In every 48 cycles the network port
+       sends 16 events at one per cycle, the last six of them position-1 writes of
+       flows whose heads wait behind other types, while two flows of the same macro
+       pop with a second event behind the head. The A-step holds both refills until
+       the writes end and reads 11 cycles. The B-step serves them at once and reads 8,
+       and its sign-off takes this figure as a second goal of at most 8 cycles.
+     - B-step bench, ``popenq``, refill bursts (``FIGURE refill_wait_burst_cycles``);
+       B-step sign-off ``goals``
 
 The review also recomputed these figures and found that they hold.
 

@@ -249,8 +249,11 @@ show refills starved on the A-step. Every position-1 write needs a refill before
 flow can take another write, so the writes cannot run ahead of the refills, and at one
 event per cycle the macro holds both steps to half the rate, where the required
 threshold of two events makes the B-step behave like the A-step (DR-29). The refill
-order shows only in the directed case, which grants the flow again at g + 6 on the
-B-step and at g + 14 on the A-step. Each new check was seen to fail on a scratch copy of
+order shows in the directed case, which grants the flow again at g + 6 on the B-step
+and at g + 14 on the A-step, and in the refill bursts of ``popenq`` (R-6). There, in
+every 48 cycles, six position-1 writes in a row follow two pops of the same macro, and
+``FIGURE refill_wait_burst_cycles`` reads 8 on the B-step (bound 8) and 11 on the
+A-step. Each new check was seen to fail on a scratch copy of
 the RTL: the flag's clear moved one edge after T in both forms of DR-24 and DR-26, a set
 one edge late, a flag kept through ``rst_n`` or cleared by ``ctl_rst_n``, the select
 tied low or high, and the select loaded from the current count (DR-28). The bound was
@@ -276,6 +279,9 @@ arbiter, is caught on the B-step by the ``peak`` run.
      - one type's position-1 writes on one macro in every cycle with two events or
        fewer in its skid, where refills must now win, and with three or four, where
        the writes win again (the A-step's order)
+   * - refill bursts
+     - two pops of one macro as six position-1 writes in a row begin, where no refill
+       may keep its flow beyond the 8-cycle window (R-6)
    * - flag around a read
      - a single-cycle stall pulse at each ``clk`` edge from T - 3 to T + 3 around the
        capture edge T of a ``STATUS`` read, with the flag clear and with it set before
@@ -297,5 +303,4 @@ latencies a refill can outlast the mask, and the pins cannot show whether a type
 waiting. Fairness is judged in one pile-up over all 32 slots on the network type. An
 aged swap read held back by a miss-path write, and a ``WAIT_LIMIT`` write with one
 byte strobe, are not reached. Equivalence covers functional mode only, with scan held
-off. On the B-step, the refill workload does not show the A-step's starvation, for the
-reason given under *B-step test plan*.
+off.

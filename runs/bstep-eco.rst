@@ -110,3 +110,60 @@ loads and the 2 nets that the router moved), and 9 are the hook ties' nets, whic
 gone. The 9 cells are the hook tie cells. They stay placed, so placement and base
 layers read 0 changes, but their outputs are now open. The synthesized count is that
 of the patched RTL.
+
+Burst workload
+--------------
+
+The refill goal did not show the B-step's change. ``refill_wait_cycles`` read 8 on
+both steps at one event in every second cycle and 16 on both at one per cycle. A
+position-1 write needs a head that its flow holds back, and with network traffic
+alone a flow holds its head only inside its 8-cycle mask, after a pop that left a
+refill. So every writer has had its own refill served shortly before its write, and
+a flow whose refill still waits blocks the skid with its next event, which frees the
+macro. A steady line rate keeps the skid at three, where both steps let the writes
+go first.
+
+We first ran bursts of 16 network events at one per cycle and 16 idle cycles into the
+even slots, network traffic only. With 16 flows every event found its flow empty,
+because each flow is granted twice in 16 idle cycles, so the macro saw neither a write
+nor a refill. With two to four flows the flows filled, the port stalled (ready low in
+260 of 832 cycles with four flows) and both steps read 8.
+
+The bench patch now has a workload in which the heads are held by other types. In
+every 48 cycles the network port sends 16 events at one per cycle and idles for 32.
+Six flows hold their first network event behind an application event of latency 15
+and a timer event, so their second events are position-1 writes in six cycles in a
+row. Flows 0 and 2 hold two network events behind a feedback event of latency 12 and
+pop the first as those writes begin. The bench checks that aim in every judged period,
+that ready never drops, and that no refill keeps its flow beyond the 8-cycle window.
+On the A-step the two refills wait for the writes to end. On the B-step the skid holds
+one event during the burst and each refill that goes first adds one, so both refills
+pass before the skid reaches three. A variant with three popping flows and five
+writers, run once and not kept, read 9 cycles on the B-step, since the third refill
+meets a skid of three.
+
+The B-step ran in ``build/bstep`` after ``make bstep-sources``, and the A-step in a
+copy of ``rtl/`` and ``tb/`` with only ``eco/tb.patch`` applied, both with ``+test=popenq``
+in the simulator. On the A-step::
+
+    refill bursts, 16 events then 32 idle cycles: 208 refills judged, longest wait 11 cycles, ready low in 0 cycles
+    FIGURE refill_wait_burst_cycles 11
+    ERROR at edge 9167: refill bursts: a refill kept its flow 11 cycles after the pop, bound 8
+
+``signoff run signoff/evs_b.toml --only lock,design,bench --out build/so-b -j 4`` on the
+B-step::
+
+    PASS  bench        16 of 16 items passed, 87 s
+    figures: ... bench_refill_wait_cycles=8 bench_refill_wait_line_rate_cycles=16 bench_refill_wait_burst_cycles=8
+
+=====================================  ==========  ==========
+figure                                 A-step RTL  B-step RTL
+=====================================  ==========  ==========
+``refill_wait_cycles``                 8           8
+``refill_wait_line_rate_cycles``       16          16
+``refill_wait_burst_cycles``           11          8
+=====================================  ==========  ==========
+
+``signoff/evs_b.toml`` takes ``bench_refill_wait_burst_cycles`` as a second goal of at
+most 8 cycles. The full B-step sign-off with its ``goals`` check, gate simulation,
+coverage and mutants has not been run with the new case.
