@@ -1114,6 +1114,12 @@ assumes). The scan swap, which builds every flop anew, runs before the grid's su
 connections, and placement connects the supply pins of added cells again after
 legalization (DR-22).
 
+The grid lies wholly inside the outline, so that the abstract does too (R-5). The rows
+along the north and south edges are left out, because a rail on the edge would put half
+its width and its via stack up to M5 beyond the outline. That leaves 1,454 rows, from
+y = 0.27 to 392.85 um. Left to the core, the M9 straps would end half a rail width
+(0.009 um) beyond the edges, so they are drawn to the outline exactly.
+
 Clocking, clock gating and scan
 -------------------------------
 

@@ -63,6 +63,19 @@ initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $heig
 source $kit/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Edge rows
+
+# The rows along the north and south edges are removed. Their outer rails
+# would lie on the edge, half a rail and the via stacks up to M5 outside the
+# outline, and the abstract would carry those as blockage beyond the block.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Macro column
 
 # Backlog macros go by type and bank: bank 0 (even slots) north, bank 1

@@ -23,7 +23,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -off
 # current up to 25 um along the strip. With straps every 12 um the drop at
 # the counts macro read 2.2% at sign-off; straps every 6 um halve that part.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 6.0 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.0 -offset 3.0
+
+# The M9 straps are drawn out to the outline. Over the core alone they end half
+# a rail width (0.009 um) beyond the north and south edges, and the abstract
+# then carries them outside the block.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.0 -offset 3.0 -extend_to_boundary
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the
 # cut spacing rules, so those connections take wider cut pitches.
