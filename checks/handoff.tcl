@@ -1,6 +1,7 @@
 # Read-back of the hand-off views. The flat session times the routed block on
 # its parasitics, and the model session reads the views as chip integration
-# would, checks the pins against doc/pins.txt and compares the port timing.
+# would, checks the pins against doc/pins.txt and every shape against the
+# outline, and compares the port timing.
 
 set_thread_count $::env(HANDOFF_THREADS)
 set kit $::env(PLATFORM_DIR)
@@ -262,6 +263,52 @@ if {[llength $faults]} {
   puts $report "$label: pins: [llength $found] signal pins and [llength $straps] $strap_layer supply straps agree with the pin list  PASS"
 }
 
+# Shapes against the outline
+
+# Every pin and blockage shape of the abstract must lie inside the block's
+# size. Chip-level LEF and DEF checks reject geometry beyond a macro's size,
+# and a neighbour placed against the edge would meet it.
+set shapes {}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list "pin [$mterm getName]" $box]
+    }
+  }
+}
+foreach box [$master getObstructions] {
+  lappend shapes [list blockage $box]
+}
+set outside {}
+foreach shape $shapes {
+  lassign $shape kind box
+  set layer [$box getTechLayer]
+  set layer [expr {$layer eq "NULL" || $layer eq "" ? "via [[$box getTechVia] getName]" : [$layer getName]}]
+  set beyond {}
+  foreach {edge distance} [list west [expr {-[$box xMin]}] east [expr {[$box xMax] - $width}] \
+      south [expr {-[$box yMin]}] north [expr {[$box yMax] - $height}]] {
+    if {$distance > 0} {
+      lappend beyond "[microns $distance] um beyond the $edge edge"
+    }
+  }
+  if {[llength $beyond]} {
+    lappend outside "$kind on $layer from ([microns [$box xMin]], [microns [$box yMin]]) to\
+      ([microns [$box xMax]], [microns [$box yMax]]) reaches [join $beyond { and }]"
+  }
+}
+set outline "[microns $width] x [microns $height] um"
+if {![llength $shapes]} {
+  lappend outside "the LEF has no pin or blockage shapes"
+}
+if {[llength $outside]} {
+  puts $report "$label: outline: [llength $outside] of [llength $shapes] shapes of [file tail $::env(HANDOFF_LEF)] lie outside the $outline outline  FAIL"
+  foreach fault $outside {
+    puts $report "  $fault"
+  }
+} else {
+  puts $report "$label: outline: [llength $shapes] pin and blockage shapes lie inside the $outline outline  PASS"
+}
+
 # Block as one instance
 
 # The wrapper gives every signal pin of the block a port of the same name.
@@ -385,4 +432,7 @@ puts -nonewline [read $file]
 close $file
 if {[llength $faults]} {
   error "handoff: [llength $faults] disagreements with $::env(HANDOFF_PINS)"
+}
+if {[llength $outside]} {
+  error "handoff: [llength $outside] shapes outside the outline"
 }

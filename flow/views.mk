@@ -87,10 +87,11 @@ pins: $(FLOW)/final/evs.odb flow/pin_order.tcl
 # Self-test of the read-back
 
 # The check must fail on the A-step's LEF with clk moved 1 um east along the
-# south edge.
+# south edge, and on that LEF with an M5 blockage pushed past the north edge
+# and an M9 supply strap past the south edge.
 HANDOFF_SELFTEST := $(FLOW)/readback-selftest
 
-handoff-check-selftest: $(FLOW)/views/evs_slow.lib
+handoff-check-selftest: $(FLOW)/views/evs_slow.lib tests/cases/handoff/push_outside.py
 	rm -rf $(HANDOFF_SELFTEST)
 	mkdir -p $(HANDOFF_SELFTEST)
 	awk '/^  PIN clk$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1 } /^  END clk$$/ { pin = 0 } { print }' \
@@ -103,4 +104,15 @@ handoff-check-selftest: $(FLOW)/views/evs_slow.lib
 	  grep '^  clk is ' $(HANDOFF_SELFTEST)/check.log; echo "handoff-check-selftest: PASS, the moved clk is found"; \
 	else \
 	  tail -20 $(HANDOFF_SELFTEST)/check.log; echo "handoff-check-selftest: the check failed for another reason  FAIL"; exit 1; \
+	fi
+	python3 tests/cases/handoff/push_outside.py $(FLOW)/views/evs.lef $(HANDOFF_SELFTEST)/outside.lef
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CORNERS=slow HANDOFF_LEF=$(HANDOFF_SELFTEST)/outside.lef \
+	    HANDOFF_DIR=$(HANDOFF_SELFTEST)/outside > $(HANDOFF_SELFTEST)/outside.log 2>&1; then \
+	  cat $(HANDOFF_SELFTEST)/outside.log; echo "handoff-check-selftest: the shapes outside the outline passed  FAIL"; exit 1; \
+	elif grep -q '^  blockage on M5 from .* beyond the north edge' $(HANDOFF_SELFTEST)/outside.log \
+	    && grep -q '^  pin VDD on M9 from .* beyond the south edge' $(HANDOFF_SELFTEST)/outside.log; then \
+	  grep -E '^  (blockage on M5|pin VDD on M9) from .* beyond' $(HANDOFF_SELFTEST)/outside.log; \
+	  echo "handoff-check-selftest: PASS, the blockage and the strap outside the outline are found"; \
+	else \
+	  tail -20 $(HANDOFF_SELFTEST)/outside.log; echo "handoff-check-selftest: the outline check failed for another reason  FAIL"; exit 1; \
 	fi
