@@ -12,8 +12,8 @@ measured rates. DR-25 to DR-27 come from a second review of the plan after the f
 full layout, again by working cases through it. DR-28 to DR-34 come from a review of
 the B-step's section of the specification by a reviewer who saw only the requirements
 and that section. DR-35 and DR-36 were found by the bench cases that closed the
-last gaps of verification. DR-37 was found by the B-step's metal change. R-6 comes
-from a review of the B-step's refill figures after release 1.0.
+last gaps of verification. DR-37 was found by the B-step's metal change. R-5 to R-8
+come from the review of release 1.0.
 
 Severity is high when an event can be lost, duplicated or held without end, medium when
 a stated figure, target or rule is missed, and low when the fault costs area or effort
@@ -438,6 +438,25 @@ but no target is missed.
        and its sign-off takes this figure as a second goal of at most 8 cycles.
      - B-step bench, ``popenq``, refill bursts (``FIGURE refill_wait_burst_cycles``);
        B-step sign-off ``goals``
+
+   * - R-5
+     - The abstract LEF of release 1.0 carries its blockages 0.023 um and its M9 straps
+       0.009 um beyond the north and south edges. Chip-level LEF and DEF checks reject
+       geometry outside a macro's size, and a neighbour placed against those edges
+       would meet it. The outermost rows lay on the outline, so half of each edge rail
+       and the via stacks from those rails up to M5 stood outside it, and the M9 straps
+       ended half a rail width beyond the core.
+     - medium
+     - The floorplan leaves out the rows along the north and south edges, and the M9
+       straps are drawn to the outline exactly. The grid keeps every strap and
+       connection, and every shape of the abstract lies inside the outline. The
+       read-back now fails on any pin or blockage shape outside the outline and lists
+       each one.
+     - ``make handoff-check``, run on the 1.0 abstract, which fails with 45 shapes
+       outside (26 M9 straps, 4 rail pins on M1 and M2, 15 blockages), and on the
+       abstract written from the new floorplan and from a routed layout with the
+       change, where all shapes lie inside; ``make handoff-check-selftest``, with one
+       blockage and one strap pushed outside
 
 The review also recomputed these figures and found that they hold.
 

@@ -193,10 +193,11 @@ Routing over the block and keep-outs
 
 The block's signals stay on M1 to M7, and M8 and M9 carry its supply mesh. The abstract
 LEF blocks every metal layer over the whole outline, so the chip routes no signal across
-the block. It reaches the block's supply from above M9, on the straps. The blockages
-reach 0.023 um and the M9 straps 0.009 um beyond the north and south edges, which a
-neighbour placed against those edges must leave clear. The west and east edges are
-flush with the outline.
+the block. It reaches the block's supply from above M9, on the straps, which run the
+full height of the block and end exactly on the north and south edges. Every shape of
+the abstract, blockages and pins alike, lies inside the 78.624 x 393.120 um outline, so
+a neighbour can be placed against any edge. The read-back of the views fails on any
+shape outside the outline.
 
 Scan
 ----
