@@ -5,10 +5,12 @@
 
 # The clk tree runs a spine from the south pin to the middle of the strip and
 # splits there, so that both ends are the same distance from the split. The
-# spine's buffers stand an eighth of the strip apart, and a leaf cluster spans
-# at most 20 um, about a quarter of the logic's width, so that no leaf wire
-# crosses the central band.
-set spine_step [expr {round($core_height / 8.0)}]
+# spine's buffers stand a quarter of the strip apart, so that the far end is
+# four of them from the pin. At an eighth the builder put eight or nine weak
+# repeaters on that way, and the count stepped with the placement (run 18 had
+# one level more than run 17). A leaf cluster spans at most 20 um, about a
+# quarter of the logic's width, so that no leaf wire crosses the central band.
+set spine_step [expr {round($core_height / 4.0)}]
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 

@@ -14,24 +14,34 @@ set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
 # as resistive.
 set_wire_rc -clock -layer M5
 
-# Macro clock pins
+# Macro clock gates
 
-# The tree builder would put the nine macros on a branch of their own and
-# clock them well before the registers beside them. Their clock pins come off
-# the tree here and are hung on it beside their own registers afterwards.
-set macro_pins {}
+# Each macro clock pin has a gate of its own beside it. The tree builder would
+# put the ten gates on a branch of their own and clock them well before the
+# registers beside the macros, so the gates come off the tree here and are
+# hung on it beside their own registers afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isInputSignal] == 0} continue
-    if {[$net getName] in {clk ctl_clk}} {
-      lappend macro_pins [list $iterm [$net getName]]
-      $iterm disconnect
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set gate ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+        set gate [$candidate getInst]
+      }
     }
+    if {$gate eq ""} continue
+    set clock_pin [$gate findITerm CLK]
+    lappend macro_gates [list $gate $iterm [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
 }
-puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+if {[llength $macro_gates] != 10} {
+  error "cts: [llength $macro_gates] macro clock gates found where the nine macros have ten clock pins"
+}
+puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
 # Trees
 
@@ -39,13 +49,34 @@ source [file join $flow_dir clock_tree.tcl]
 
 # Macros on the register tree
 
-# Each macro clock pin hangs on the tree beside the nearest register of its
-# own unit (the backlog controller or the counts wrapper), which stands within
-# a few microns of the pin. A macro clock pin (25 fF) loads a net like forty
-# registers, and on the register's own leaf net it slowed the clock edge of
-# its thirty neighbours to 100 ps. So it gets a buffer of its own, of the leaf
-# buffer's cell and driven from the leaf buffer's input, and comes at the
-# registers' depth of the tree.
+# Each macro gate hangs on the tree beside the nearest register of its own
+# unit (the backlog controller or the swap unit) that no other gate clocks,
+# which stands within a few microns of the pin. It is driven from that
+# register's leaf buffer input, so that it comes at the registers' depth of
+# the tree.
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} $cell]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc nearest_register_clock {iterm} {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
@@ -58,6 +89,7 @@ proc nearest_register_clock {iterm} {
     if {[string first $unit [$candidate getName]] != 0} continue
     set clock_pin [$candidate findITerm CLK]
     if {$clock_pin eq "NULL" || ![string match SDF* [[$candidate getMaster] getName]]} continue
+    if {[behind_gate [$clock_pin getNet]]} continue
     lassign [$clock_pin getAvgXY] found cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$distance < $best_distance} {
@@ -71,9 +103,8 @@ proc nearest_register_clock {iterm} {
   return $best
 }
 
-set index 0
-foreach pair $macro_pins {
-  lassign $pair iterm clock_name
+foreach entry $macro_gates {
+  lassign $entry gate iterm clock_name
   set leaf [nearest_register_clock $iterm]
   set leaf_buffer ""
   foreach candidate [$leaf getITerms] {
@@ -82,28 +113,20 @@ foreach pair $macro_pins {
     }
   }
   if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    error "cts: the leaf net [$leaf getName] has no buffer to copy for [[$iterm getInst] getName]"
+    error "cts: the leaf net [$leaf getName] has no buffer to tap for [[$iterm getInst] getName]"
   }
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation [expr {int($x) + 2 * $dbu}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf getName], by [$buffer getName]"
-  incr index
+  [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf getName], by [$gate getName]"
 }
 
 # Macro clock lead
 
 # The macros ask 50 ps of hold on every input, and their input registers
 # stand beside them, so a macro clocked with its registers needed two or three
-# hold buffers on each of its 75 input pins. Each macro clock buffer is
+# hold buffers on each of its 75 input pins. Each macro clock gate is
 # therefore tapped from its leaf buffer's input or one level higher, and sized
-# from the tree's cells, so that the macro is clocked MACRO_CLOCK_LEAD before
+# from the kit's gates up to the fifth size, the largest that fits beside the
+# macros' own cells, so that the macro is clocked MACRO_CLOCK_LEAD before
 # the mean of its input registers at the slow corner. The read from the macro
 # gains the same time. No macro is clocked before the earliest register of
 # the tree: the input registers of some macros are among the earliest, and a
@@ -141,16 +164,15 @@ proc input_registers {macro} {
 }
 
 set lead $::env(MACRO_CLOCK_LEAD)
-set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 estimate_parasitics -placement
 set earliest 1e30
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[get_property [get_property $pin instance] is_macro]} continue
   set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
 }
-for {set index 0} {$index < [llength $macro_pins]} {incr index} {
-  set buffer [$block findInst clkbuf_macro_$index]
-  set iterm [lindex $macro_pins $index 0]
+foreach entry $macro_gates {
+  lassign $entry gate iterm clock_name
   set macro [$iterm getInst]
   set registers [input_registers $macro]
   if {![llength $registers]} {
@@ -159,7 +181,7 @@ for {set index 0} {$index < [llength $macro_pins]} {incr index} {
   set target [expr {max([clock_arrival $registers] - $lead, $earliest)}]
   set macro_pin [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
 
-  set leaf_input [[$buffer findITerm A] getNet]
+  set leaf_input [[$gate findITerm CLK] getNet]
   set taps [list $leaf_input]
   foreach candidate [$leaf_input getITerms] {
     if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
@@ -170,10 +192,10 @@ for {set index 0} {$index < [llength $macro_pins]} {incr index} {
   set best ""
   set best_error 1e18
   foreach tap $taps {
-    foreach cell $tree_cells {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $tap
-      $buffer swapMaster [[ord::get_db] findMaster $cell]
+    foreach cell $gate_cells {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $tap
+      $gate swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
       set arrival [clock_arrival [list $macro_pin]]
       set error [expr {abs($arrival - $target)}]
@@ -184,10 +206,10 @@ for {set index 0} {$index < [llength $macro_pins]} {incr index} {
     }
   }
   lassign $best tap cell arrival
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap
-  $buffer swapMaster [[ord::get_db] findMaster $cell]
-  puts "cts: [$macro getName] clocked at [format %.1f $arrival] ps by $cell from [$tap getName], its [llength $registers] input registers at [format %.1f [clock_arrival $registers]] ps"
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $tap
+  $gate swapMaster [[ord::get_db] findMaster $cell]
+  puts "cts: [$macro getName]/[[$iterm getMTerm] getName] clocked at [format %.1f $arrival] ps by $cell from [$tap getName], its [llength $registers] input registers at [format %.1f [clock_arrival $registers]] ps"
 }
 estimate_parasitics -placement
 
@@ -204,7 +226,7 @@ foreach inst [$block getInsts] {
   set buffered 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
       set buffered 1
     }
     incr sinks
@@ -242,7 +264,7 @@ estimate_parasitics -placement
 # modes.
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_hold $::env(CTS_HOLD_MARGIN)
 
 detailed_placement
 check_placement

@@ -42,7 +42,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 
 # Cells that stand as they were are locked while the new and resized ones are
 # legalized, so that only those move.

@@ -33,7 +33,7 @@ set before [list [worst_slack -max -scene slow] [total_negative_slack -max -scen
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+repair_hold $::env(GRT_HOLD_MARGIN)
 
 # Setup repair leaves some of its own buffers driving long wires, and the
 # first routed run had four pins over the slow corner's 320 ps slew limit, so

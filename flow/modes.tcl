@@ -35,3 +35,13 @@ proc repair_design_with_scan_enable {args} {
   set_case_analysis 1 [get_ports scan_en]
   set_mode func
 }
+
+# The kit's hold buffers (HB1xp67 to HB4xp67) fall under the dont-use pattern
+# of the weak cells, so hold repair padded with BUFx2 and BUFx4, about 13 ps a
+# cell at the fast corner. HB4xp67 gives 34 ps for 40% more area, and with the
+# hold buffers free for this repair alone its count halved on run 19's tree.
+proc repair_hold {margin} {
+  unset_dont_use {HB*_ASAP7_75t_R}
+  repair_timing -hold -hold_margin $margin
+  set_dont_use {HB*_ASAP7_75t_R}
+}

@@ -80,6 +80,12 @@ source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
+# Signal wires are priced as M4 across the strip and M5 along it, where the
+# router puts the long nets: of the nets over 40 um in run 18, 70% of the wire
+# lay on M5 to M7 and 20% on M3. The kit's single value, an M2 and M3 mix,
+# is 60% more resistive, and repair buffered long nets for it.
+set_wire_rc -signal -layers {M4 M5}
+
 # Cells the steps may add
 
 set_dont_use {
