@@ -435,13 +435,19 @@ model:
 # layout, and the project's own checks with their self-tests.
 SIGNOFF_THREADS := 8
 
-.PHONY: signoff
+# The two steps' sign-off runs go side by side, each with its output held
+# until it ends; the B-step's starts once its metal change and views are built.
+.PHONY: signoff signoff-a signoff-b
 signoff: all
+	$(MAKE) --no-print-directory -j 2 -O signoff-a signoff-b
+	$(MAKE) --no-print-directory checks checks-selftest checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
+
+signoff-a:
 	signoff run signoff/evs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks checks-selftest
+
+signoff-b:
 	$(MAKE) --no-print-directory bstep bstep-synth bstep-sources views-b
 	signoff run signoff/evs_b.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
 
 # Supply feed sensitivity: the static drop with the chip feeding every other
 # bump row, 100 um apart for each rail
