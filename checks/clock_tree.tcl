@@ -7,6 +7,10 @@
 set skew_budget 62.5
 set insertion_budget 625.0
 
+# Release 1.1 holds the clk tree at the slow corner to 380 ps, where the
+# release 1.0 tree reached 468 ps.
+set insertion_targets {clk,slow 380.0}
+
 set kit $::env(PLATFORM_DIR)
 set failed 0
 
@@ -76,6 +80,11 @@ foreach clock {clk ctl_clk} {
       "[format %.1f $skew] ps over $sinks sinks, budget [format %.1f $skew_budget]"
     item "$clock $corner insertion" [expr {$built && $high <= $insertion_budget}] \
       "[format %.1f $high] ps (shortest [format %.1f $low]), budget [format %.0f $insertion_budget]"
+    if {[dict exists $insertion_targets $clock,$corner]} {
+      set target [dict get $insertion_targets $clock,$corner]
+      item "$clock $corner insertion target" [expr {$built && $high <= $target}] \
+        "[format %.1f $high] ps, release target [format %.0f $target]"
+    }
   }
 }
 

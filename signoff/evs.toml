@@ -130,3 +130,13 @@ sources.VSS = [
   ["M9", 3.0, 300.0], ["M9", 9.0, 300.0], ["M9", 15.0, 300.0], ["M9", 21.0, 300.0], ["M9", 27.0, 300.0], ["M9", 33.0, 300.0], ["M9", 39.0, 300.0], ["M9", 45.0, 300.0], ["M9", 51.0, 300.0], ["M9", 57.0, 300.0], ["M9", 63.0, 300.0], ["M9", 69.0, 300.0], ["M9", 75.0, 300.0],
   ["M9", 3.0, 350.0], ["M9", 9.0, 350.0], ["M9", 15.0, 350.0], ["M9", 21.0, 350.0], ["M9", 27.0, 350.0], ["M9", 33.0, 350.0], ["M9", 39.0, 350.0], ["M9", 45.0, 350.0], ["M9", 51.0, 350.0], ["M9", 57.0, 350.0], ["M9", 63.0, 350.0], ["M9", 69.0, 350.0], ["M9", 75.0, 350.0],
 ]
+
+# Release 1.1 targets: workload power and placed cells, where release 1.0
+# read 66.3 mW and 61,818 cells
+[[goal]]
+figure = "power_mw"
+max = 62.0
+
+[[goal]]
+figure = "placed_cells"
+max = 58000

@@ -149,3 +149,13 @@ max = 8
 [[goal]]
 figure = "bench_refill_wait_burst_cycles"
 max = 8
+
+# Release 1.1 targets: workload power and placed cells, where release 1.0
+# read 66.3 mW and 61,818 cells
+[[goal]]
+figure = "power_mw"
+max = 62.0
+
+[[goal]]
+figure = "placed_cells"
+max = 58000
