@@ -13,7 +13,11 @@ full layout, again by working cases through it. DR-28 to DR-34 come from a revie
 the B-step's section of the specification by a reviewer who saw only the requirements
 and that section. DR-35 and DR-36 were found by the bench cases that closed the
 last gaps of verification. DR-37 was found by the B-step's metal change. R-5 to R-8
-come from the review of release 1.0.
+come from the review of release 1.0. DR-38 to DR-42 come from a review of the clock
+gates added after freeze for release 1.1, by a reviewer who had no part in them and
+was given the requirements, the specification and the change. They have one row for
+each group of gates, and a row of severity none states a case that was worked and
+held.
 
 Severity is high when an event can be lost, duplicated or held without end, medium when
 a stated figure, target or rule is missed, and low when the fault costs area or effort
@@ -438,6 +442,78 @@ but no target is missed.
        and its sign-off takes this figure as a second goal of at most 8 cycles.
      - B-step bench, ``popenq``, refill bursts (``FIGURE refill_wait_burst_cycles``);
        B-step sign-off ``goals``
+   * - 38
+     - The eight backlog macros now take their clock from a gate in their wrapper. The
+       clock tree stage picks the macro clock pins that it hangs beside their own
+       registers, ``MACRO_CLOCK_LEAD`` ahead of them, by the name of their net (``clk``
+       or ``ctl_clk``). On the synthesized netlist of this change it picks none of the
+       ten macro clock pins, where release 1.0's netlist gives all ten, and it reports
+       no error. Each macro is then clocked through its gate wherever the tree builder
+       puts the gate, without the lead that runs 15 and 16 set because a macro clocked
+       after its registers took two or three hold buffers on most of its 75 inputs.
+       The function holds. The gate latches ``ce_q``, which also drives ``ce_in``, so
+       the macro gets an edge exactly when ``ce_in`` is 1, and the read data is
+       captured only in the cycle after a read.
+     - medium
+     - The clock tree stage follows each macro clock pin back to its gate, takes the
+       gate off the tree, hangs its clock input beside the nearest register of the
+       macro's unit that no other gate clocks, and taps and sizes it for the lead
+       measured at the macro pin. It stops when it finds other than ten gates. Run 21
+       hangs all ten.
+     - clock tree stage log (``macro clock pins taken off the tree``), sign-off
+       ``slack`` in both modes at both corners
+   * - 39
+     - The counts macro's read and write clocks have the fault of DR-38, and the clock
+       tree stage leaves ``rclk`` and ``wclk`` on their gates. The function holds. After
+       a ``clk`` reset alone the sweep keeps ``write_enable_q`` high for 64 cycles and
+       the write gate opens for each of them, so row 63 is written at the edge after
+       ``sweep`` falls. A reset in mid-traffic lets a write already registered complete,
+       as before. The read gate opens with ``read_enable_q`` and the capture reads the
+       data one cycle later.
+     - medium
+     - Fixed with DR-38. Both gates hang beside the nearest ungated register of the
+       swap unit; the counts registers next to the macro are now behind gates of their
+       own and are passed over.
+     - as DR-38; locked bench on this RTL (``test=rst``, ``test=miss``)
+   * - 40
+     - The list and pending bits of slot s load at reset, at a swap commit of s (the
+       list moves up behind the entry taken and the departing tag goes to its end, and
+       the pending bit of the flow brought in clears) and at a merge of a flow of s (its
+       pending bit sets). Their gate's enable is exactly the union of these, so a closed
+       gate removes only edges at which nothing loads. A merge cannot meet a commit of
+       its own slot, because a swapping slot makes no miss request and the swap waits
+       until the miss path holds none of its flows. If it did, both terms would open
+       the gate. The enable has 559 ps of slack in synthesis with ideal clocks. It
+       holds.
+     - none
+     - None needed.
+     - simulation of the release 1.0 RTL beside this RTL on the same random inputs, ten
+       seeds of 300,000 cycles with 301,491 swap commits, ports and swap state compared
+       in every cycle; locked bench (``test=swap``, ``test=drain``, ``test=random``)
+   * - 41
+     - ``pending_q[s]`` clears only at reset and at a swap commit of s, so
+       ``pending_any[s]`` falls only there. At that edge the age gate is still open,
+       because its enable was latched before the edge, and the commit term clears the
+       age. At reset the gate opens through ``!rst_n`` and the age clears with the
+       pending bits. A stopped age is therefore 0, as the old clear made it. It holds
+       in every cycle of the simulation beside release 1.0, through 736 ``clk`` resets,
+       615 of them during a swap, and with ages up to 658 cycles.
+     - none
+     - None needed.
+     - simulation beside release 1.0 as for DR-40, which also checks in every cycle
+       that no age stands above 0 without a pending flow; locked bench (``test=drain``)
+   * - 42
+     - The counts write registers load only under ``sweep``, ``merge_accept`` or
+       ``counts_op``, which is their gate's enable, and the read capture only under
+       ``read_macro_q``. With ``scan_en`` high in operation the open gate also loads
+       the last branch in other cycles, but ``write_enable_q`` is low then and the
+       registers load again at the edge that sets it, so no port changes. Before reset
+       the write data register now takes 0 where it was unknown, and no output is
+       unknown after reset. It holds.
+     - none
+     - None needed.
+     - simulation beside release 1.0 as for DR-40, and once with ``scan_en`` high in 30%
+       of the cycles (ports equal); four-state check on the RTL
 
    * - R-5
      - The abstract LEF of release 1.0 carries its blockages 0.023 um and its M9 straps
