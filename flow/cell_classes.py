@@ -45,6 +45,48 @@ def kind(master):
     return 'logic'
 
 
+def classify(synth, stages):
+    """Class of every cell of the last stage's list, by name, with its cell."""
+    final = stages[-1][1]
+
+    # A cell comes from the earliest stage from which on it is in every list,
+    # since a later repair can take the name of a cell that an earlier one removed.
+    first_seen = {}
+    for name in final:
+        origin = stages[-1][0]
+        for stage, cells in reversed(stages):
+            if name not in cells:
+                break
+            origin = stage
+        first_seen[name] = origin
+
+    classes = {}
+    for name, (master, label) in final.items():
+        origin = 'synthesis' if name in synth else first_seen[name]
+        if name.startswith('spare_'):
+            cls = 'spares, ties' if master.startswith('TIE') else 'spares, gates and flops'
+        elif label == 'clock_tree' and kind(master) != 'clock gate':
+            cls = 'clock tree buffers and inverters'
+        elif label == 'scan_enable_tree':
+            cls = 'scan enable tree'
+        elif label.startswith('hold_'):
+            cls = f'hold buffers, {label[5:].replace("_", " ")}, {origin}'
+        elif origin == 'synthesis':
+            cls = f'synthesized, {kind(master)}'
+        elif kind(master) == 'latch':
+            cls = 'scan lockup latches'
+        elif kind(master) == 'tie':
+            cls = 'ties'
+        elif re.match(r'(input|output)\d+$', name):
+            cls = 'port buffers'
+        elif kind(master) == 'buffer':
+            cls = f'repair buffers, {origin}'
+        else:
+            cls = f'repair logic, {origin}'
+        classes[name] = (master, cls)
+    return classes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('synth', help='synthesized netlist')
@@ -60,41 +102,7 @@ def main():
         stages.append((stage, listing(path)))
     final = stages[-1][1]
 
-    # A cell comes from the earliest stage from which on it is in every list,
-    # since a later repair can take the name of a cell that an earlier one removed.
-    first_seen = {}
-    for name in final:
-        origin = stages[-1][0]
-        for stage, cells in reversed(stages):
-            if name not in cells:
-                break
-            origin = stage
-        first_seen[name] = origin
-
-    classes = collections.Counter()
-    for name, (master, label) in final.items():
-        origin = 'synthesis' if name in synth else first_seen[name]
-        if name.startswith('spare_'):
-            classes['spares, ties' if master.startswith('TIE') else 'spares, gates and flops'] += 1
-        elif label == 'clock_tree' and kind(master) != 'clock gate':
-            classes['clock tree buffers and inverters'] += 1
-        elif label == 'scan_enable_tree':
-            classes['scan enable tree'] += 1
-        elif label.startswith('hold_'):
-            classes[f'hold buffers, {label[5:].replace("_", " ")}, {origin}'] += 1
-        elif origin == 'synthesis':
-            classes[f'synthesized, {kind(master)}'] += 1
-        elif kind(master) == 'latch':
-            classes['scan lockup latches'] += 1
-        elif kind(master) == 'tie':
-            classes['ties'] += 1
-        elif re.match(r'(input|output)\d+$', name):
-            classes['port buffers'] += 1
-        elif kind(master) == 'buffer':
-            classes[f'repair buffers, {origin}'] += 1
-        else:
-            classes[f'repair logic, {origin}'] += 1
-
+    classes = collections.Counter(label for _, label in classify(synth, stages).values())
     removed = sum(1 for name in synth if name not in final)
     total = sum(classes.values())
     print(f'{"class":52s} {"cells":>7s}')
