@@ -61,8 +61,7 @@ $(BREAKDOWN_OUT)/breakdown.rpt: $(BREAKDOWN_OUT)/classes_final.tsv $(BREAKDOWN_O
 	  --repair-nets $(BREAKDOWN_OUT)/repair_nets.tsv \
 	  --repair-buffers $(BREAKDOWN_OUT)/repair_buffers.tsv \
 	  --repair-loads $(BREAKDOWN_OUT)/repair_loads.tsv \
-	  --hold-chains $(BREAKDOWN_OUT)/hold_chains.tsv \
-	  --same-leaf-hops $(BREAKDOWN_OUT)/same_leaf_hops.tsv \
+	  --scan-hops $(BREAKDOWN_OUT)/scan_hops.tsv \
 	  --def-file $(BREAKDOWN_FLOW)/place/evs.def \
 	  --lef-dir $(PLATFORM_DIR)/lef \
 	  --out $@.new \

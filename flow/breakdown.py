@@ -316,13 +316,11 @@ def repair(args, classes, out):
 
 
 def hold(args, classes, out):
-    chains = collections.defaultdict(list)
-    for row in rows(args.hold_chains):
-        chains[row['buffer']].append(row)
-    same_leaf = {}
-    for row in rows(args.same_leaf_hops):
+    hops = list(rows(args.scan_hops))
+    hop_of = {}
+    for row in hops:
         for name in row['buffers'].split(','):
-            same_leaf[name] = row
+            hop_of[name] = row
 
     body = collections.defaultdict(collections.Counter)
     stages = set()
@@ -331,15 +329,12 @@ def hold(args, classes, out):
             continue
         _, kind, stage = (part.strip() for part in label.split(','))
         if kind == 'scan shift':
-            ends = [row for row in chains.get(name, []) if row['load_pin'] == 'SI']
-            if name in same_leaf:
+            if name not in hop_of:
+                kind = 'scan input from a port'
+            elif hop_of[name]['one_leaf'] == '1':
                 kind = 'scan hop, one leaf'
-            elif ends and all(row['source_leaf'] == row['load_leaf'] != '-' for row in ends):
-                kind = 'scan hop, one leaf'
-            elif ends:
-                kind = 'scan hop, two leaves'
             else:
-                kind = 'scan shift, lockup latch'
+                kind = 'scan hop, two leaves'
         body[kind][stage] += 1
         stages.add(stage)
     order = [stage for stage in cell_classes.STAGES if stage in stages]
@@ -349,15 +344,24 @@ def hold(args, classes, out):
                   sum(sum(counts.values()) for counts in body.values())])
     table('Hold buffers by class and by the stage that placed them', ['class', *order, 'all'], lines, out)
 
-    hops = list(rows(args.same_leaf_hops))
-    if hops:
-        groups = collections.Counter(group_name(row['source']).split('.')[0] for row in hops)
-        fast = sorted(float(row['slack_fast_ps']) for row in hops if row['slack_fast_ps'] != '-')
-        shift = sorted(float(row['slack_shift_fast_ps']) for row in hops if row['slack_shift_fast_ps'] != '-')
-        out.write(f'Scan hops under one leaf with hold buffers: {len(hops)} '
-                  f'({", ".join(f"{unit} {count}" for unit, count in groups.most_common())}), '
-                  f'{sum(len(row["buffers"].split(",")) for row in hops)} buffers. Hold slack at the fast corner '
-                  f'{fast[0]:.1f} to {fast[-1]:.1f} ps in func, {shift[0]:.1f} to {shift[-1]:.1f} ps in shift.\n\n')
+    # which mode binds each hop: the one with the smaller slack
+    binding = collections.defaultdict(lambda: [0, 0])
+    slacks = collections.defaultdict(list)
+    for row in hops:
+        if '-' in (row['slack_fast_ps'], row['slack_shift_fast_ps']):
+            mode = 'not timed'
+        else:
+            mode = 'func' if float(row['slack_fast_ps']) < float(row['slack_shift_fast_ps']) else 'shift'
+        key = ('one leaf' if row['one_leaf'] == '1' else 'two leaves',
+               'u_regs' if row['source'].startswith('u_regs.') else 'others', mode)
+        binding[key][0] += 1
+        binding[key][1] += len(row['buffers'].split(','))
+        if mode != 'not timed':
+            slacks[key].append(min(float(row['slack_fast_ps']), float(row['slack_shift_fast_ps'])))
+    table('Scan hops with hold buffers by the mode with the least hold slack at the fast corner',
+          ['hop', 'registers', 'mode', 'hops', 'buffers', 'least slack (ps)', 'most slack (ps)'],
+          [[*key, *value, f'{min(slacks[key]):.1f}' if slacks[key] else '-',
+            f'{max(slacks[key]):.1f}' if slacks[key] else '-'] for key, value in sorted(binding.items())], out)
 
 
 def picture(args, buffers, causes):
@@ -436,7 +440,7 @@ def main():
 
     joined = commands.add_parser('report', help='the breakdown tables')
     for name in ('flow', 'signoff', 'classes', 'instances', 'register_power', 'limits', 'activity', 'registers',
-                 'repair_nets', 'repair_buffers', 'repair_loads', 'hold_chains', 'same_leaf_hops', 'def_file',
+                 'repair_nets', 'repair_buffers', 'repair_loads', 'scan_hops', 'def_file',
                  'lef_dir', 'out', 'gates_out', 'ungated_out', 'picture'):
         joined.add_argument(f'--{name.replace("_", "-")}', dest=name, required=True)
     joined.add_argument('--name', required=True, help='name of the layout for the report and the picture')

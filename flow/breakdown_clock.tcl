@@ -98,7 +98,7 @@ close $table
 # buffers, buffers and inverters, to the loads past it.
 set chains [open $out/hold_chains.tsv w]
 puts $chains "buffer\tsource\tsource_leaf\tload\tload_pin\tload_leaf"
-set same_leaf {}
+set hops_found {}
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} continue
 
@@ -132,8 +132,8 @@ foreach inst [$block getInsts] {
         set load_leaf [expr {[dict exists $leaf_of [$load getName]] ? [dict get $leaf_of [$load getName]] : "-"}]
         puts $chains [join [list [plain [$inst getName]] [plain $source] [plain $source_leaf] \
           [plain [$load getName]] $pin [plain $load_leaf]] \t]
-        if {$pin eq "SI" && $source_leaf ne "-" && $source_leaf eq $load_leaf} {
-          dict lappend same_leaf [list $source [$load getName]] [$inst getName]
+        if {$pin eq "SI" && $source_leaf ne "-"} {
+          dict lappend hops_found [list $source [$load getName] [expr {$source_leaf eq $load_leaf}]] [$inst getName]
         }
       }
       foreach bterm [$net getBTerms] {
@@ -145,30 +145,33 @@ foreach inst [$block getInsts] {
 }
 close $chains
 
-# Scan hops under one leaf that keep hold buffers
+# Scan hops that keep hold buffers
 
 # Each hop is timed in both modes at the fast corner, since the shift path
 # from QN to SI is also timed in the functional mode.
 set scenes {fast shift_fast}
-set hops [open $out/same_leaf_hops.tsv w]
-puts $hops "source\tload\tbuffers\tslack_fast_ps\tslack_shift_fast_ps"
+set hops [open $out/scan_hops.tsv w]
+puts $hops "source\tload\tone_leaf\tbuffers\tslack_fast_ps\tslack_shift_fast_ps"
 set worst {}
-dict for {pair buffers} $same_leaf {
-  lassign $pair source load
+set one_leaf 0
+dict for {pair buffers} $hops_found {
+  lassign $pair source load same
+  incr one_leaf $same
   set slacks {}
   foreach scene $scenes {
     set path [find_timing_paths -path_delay min -scenes $scene \
       -from [get_pins [plain $source]/CLK] -to [get_pins [plain $load]/SI]]
     lappend slacks [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "-"}]
   }
-  puts $hops [join [list [plain $source] [plain $load] [join [lmap b [lsort -unique $buffers] { plain $b }] ,] {*}$slacks] \t]
-  if {[lindex $slacks 0] ne "-"} {
+  puts $hops [join [list [plain $source] [plain $load] $same [join [lmap b [lsort -unique $buffers] { plain $b }] ,] {*}$slacks] \t]
+  if {$same && [lindex $slacks 0] ne "-"} {
     lappend worst [list [lindex $slacks 0] $source $load]
   }
 }
 close $hops
 
-# The tightest two in the functional mode, and the tightest in both modes
+# Under one leaf, the tightest two in the functional mode, and the tightest in
+# both modes
 set report $out/same_leaf_hops.rpt
 set file [open $report w]
 close $file
@@ -183,4 +186,4 @@ if {[llength $tightest]} {
   report_checks -path_delay min -scenes shift_fast -from [get_pins [plain $source]/CLK] -to [get_pins [plain $load]/SI] \
     -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
 }
-puts "clock: [dict size $leaf_of] registers and gates, [dict size $same_leaf] scan hops under one leaf with hold buffers"
+puts "clock: [dict size $leaf_of] registers and gates, [dict size $hops_found] scan hops with hold buffers, $one_leaf under one leaf"
