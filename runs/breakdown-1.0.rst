@@ -226,17 +226,20 @@ Hold buffers
 Each hold buffer's chain is followed back to the cell that drives it and
 forward to its loads, and each register's leaf clock buffer is the cell that
 drives its CLK. A scan hop is under one leaf when both flops' CLK come from
-the same leaf buffer. The other classes are those of ``make cell-classes``.
+the same leaf buffer. The scan inputs from a port are the first hop of each
+chain, from ``scan_in``. The other classes are those of ``make
+cell-classes``.
 
 ========================  =========  ==========  ============  ==========  =====
 class                     placement  clock tree  global route  routed ECO  all
 ========================  =========  ==========  ============  ==========  =====
 macro input               21         1,055       132           15          1,223
 port input                0          616         67            4           687
-scan hop, two leaves      0          391         200           42          633
 functional                0          410         121           35          566
+scan hop, two leaves      0          332         169           42          543
 crossing clk and ctl_clk  1          389         30            0           420
 scan hop, one leaf        0          164         0             0           164
+scan input from a port    0          59          31            0           90
 all                       22         3,025       550           96          3,693
 ========================  =========  ==========  ============  ==========  =====
 
@@ -288,16 +291,33 @@ shift. All 45 hops lie between 9.8 and 21.8 ps in func, and between 76.8 and
 Every one of these buffers was placed by the clock tree stage, before routing,
 and neither global routing nor the routed ECO added any, so they do not pay
 for skew that routing made. They pay for the functional mode's timing of a
-path that carries data only in shift. A written exception on the SI pins of
-ctl_clk flops in the functional mode would free them. We did not try it, and
-it must not cover the shift mode.
+path that carries data only in shift.
+
+We then timed every scan hop that has hold buffers in both modes, and took the
+mode with the smaller slack as the one that binds it:
+
+=============  ==========  ======  ====  =======  =================
+hop            registers   mode    hops  buffers  hold slack (ps)
+=============  ==========  ======  ====  =======  =================
+one leaf       ``u_regs``  func    45    219      9.8 to 21.8
+two leaves     ``u_regs``  func    68    329      12.0 to 32.4
+two leaves     others      func    2     9        17.9 to 24.0
+two leaves     others      shift   228   269      18.9 to 52.9
+=============  ==========  ======  ====  =======  =================
+
+So 548 hold buffers, 15% of all, sit on ctl_clk scan hops in ``u_regs`` and
+are there for the functional mode's 75 ps, and the 228 clk hops between
+leaves that the shift mode binds hold 269, about one buffer each, for the skew
+between neighbouring leaves. A written exception on the SI pins of ctl_clk
+flops in the functional mode would free the 548. We did not try it, and it
+must not cover the shift mode.
 
 What was not checked
 --------------------
 
-The scan hops between leaves (633 buffers) were not timed, so we do not know
-how many of them are bound by the functional mode's 75 ps on ctl_clk rather
-than by skew between leaves. We did not re-run the global placement from the
+The mode that binds a scan hop is the one with the smaller slack on the final
+layout, which need not be the one that the repair saw when it placed the
+buffers. We did not re-run the global placement from the
 floorplan to watch its repair. The repair causes therefore rest on the
 reconstruction above, which is sure for the limits that the nets miss at the
 end of placement, but cannot tell apart the 1,499 nets buffered for setup from
