@@ -490,3 +490,4 @@ $(BSTEP)/sources.stamp: $(RTL) $(wildcard tb/*.sv) $(wildcard eco/*.patch)
 	touch $@
 
 include flow/bstep.mk
+include flow/breakdown.mk
