@@ -61,7 +61,7 @@ $(FLOW)/$(1)/evs.odb: $(STAMPS)/$(1).sum $(FLOW)/$(4)
 	if [ -f $$(@D)/summary.rpt ]; then cat $$(@D)/summary.rpt; fi
 endef
 
-$(eval $(call layout_stage,floorplan,synth,flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl,synth/evs.v))
+$(eval $(call layout_stage,floorplan,synth,flow/pdn.tcl flow/pins.tcl doc/pins.txt flow/scan_swap.tcl,synth/evs.v))
 $(eval $(call layout_stage,place,floorplan,flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl,floorplan/evs.odb))
 
 # Pictures

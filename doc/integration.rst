@@ -15,7 +15,10 @@ Pins
 Every signal pin is a rectangle of 0.024 x 0.084 um on the block's edge. The pin list
 ``doc/pins.txt`` gives each pin's edge, order along the edge, layer and position, and
 the supply straps, and is written from the final layout by ``make pins``. The bits of a
-bus are not in index order along the edge.
+bus are not in index order along the edge. The floorplan places every signal pin at
+its place in this list, so the signal pins of release 1.1 are those of release 1.0
+exactly. Only the supply straps' lines changed, where the M9 straps now end on the
+north and south edges.
 
 .. list-table::
    :header-rows: 1

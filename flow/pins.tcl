@@ -1,27 +1,30 @@
-# Pins by side: west ingress at the mid-height gap, east ingress and issue at
-# mid-height, register port, clocks, resets and scan along the south edge
+# Pins
 
-set logic_west [expr {$ram_width + 2.0}]
-
-set_io_pin_constraint -region left:[expr {$gap_low + 1.0}]-[expr {$pins_high - 1.0}] \
-  -pin_names [get_ports {net_in_* app_in_* tmr_in_*}]
-set_io_pin_constraint -region right:[expr {$middle - 40.0}]-[expr {$middle + 40.0}] \
-  -pin_names [get_ports {fbk_in_* net_out_* app_out_* tmr_out_* fbk_out_*}]
-
-# Both clocks enter side by side at the middle of the logic's south edge.
-set clock_x [expr {($logic_west + $width) / 2.0}]
-set_io_pin_constraint -region bottom:[expr {$clock_x - 1.0}]-[expr {$clock_x + 1.0}] \
-  -pin_names [get_ports {clk ctl_clk}]
-set_io_pin_constraint -region bottom:$logic_west-[expr {$width - 1.0}] \
-  -pin_names [get_ports {s_axil_* rst_n ctl_rst_n scan_en}]
-
-# Scan pins go in pairs, chain 0 westmost, so that each chain's lane of flops
-# can start and end at its own pair.
-set pair_width [expr {($width - 1.0 - $logic_west) / 16.0}]
-for {set i 0} {$i < 16} {incr i} {
-  set west [expr {$logic_west + $i * $pair_width}]
-  set_io_pin_constraint -region bottom:$west-[expr {$west + $pair_width}] \
-    -pin_names [get_ports "scan_in\\\[$i\\\] scan_out\\\[$i\\\]"]
+# Every signal pin keeps its place in the block's pin list, which chip
+# integration has held since release 1.0. The pin placer made that list from
+# side constraints: west ingress in the mid-height gap, east ingress and issue
+# at mid-height, and the register port, clocks, resets and scan pairs along
+# the south edge. Without the edge rows of release 1.0 it would have moved 427
+# of the 483 pins.
+set pin_list [file join $flow_dir .. doc pins.txt]
+set file [open $pin_list]
+set placed 0
+foreach line [split [read $file] \n] {
+  if {![regexp {^(west|east|south|north)\s+\d+\s+(\S+)\s+\S+\s+(M\d)\s+(\S+)\s+(\S+)$} $line -> edge name layer x y]} continue
+  set size [expr {$edge in {west east} ? {0.084 0.024} : {0.024 0.084}}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  incr placed
 }
+close $file
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: [llength $unplaced] ports not in $pin_list, such as [lrange $unplaced 0 4]"
+}
+puts "pins: $placed signal pins placed from the pin list"
