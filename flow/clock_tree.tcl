@@ -11,8 +11,13 @@
 # one level more than run 17). A leaf cluster spans at most 20 um, about a
 # quarter of the logic's width, so that no leaf wire crosses the central band.
 set spine_step [expr {round($core_height / 4.0)}]
+
+# The tree is built of BUFx8 and larger. With BUFx4 in the list the builder
+# drove 80 um spine segments with it at 50 ps a stage, and its leaves took
+# about 15 registers each; without it run 21's placement needs 616 leaf
+# buffers instead of 919, and its latency fell from 393-413 ps to 336-355 ps.
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # The hook gives the tool's own bounds on skew and register clock slew.
 set ::cts_options {}
