@@ -18,11 +18,16 @@ export PLACE_DENSITY = 0.50
 export PLACE_SEED = 1
 
 # clock tree: skew bound and register clock slew at the slow corner (ps),
-# repair margins against the tree (ps)
+# repair margins against the tree (ps). Setup is repaired here only where it
+# fails: with a margin the repair resized and buffered across the whole block
+# for a few endpoints within it (1,454 buffers in run 24), and global routing
+# repairs setup on better wires. Hold is padded to 5 ps here and in global
+# routing (10 and 8 ps up to run 22), since each of the kit's hold buffers
+# adds about 34 ps at the fast corner.
 export CTS_MAX_SKEW = 25
 export CTS_MAX_SLEW = 60
-export CTS_SETUP_MARGIN = 10
-export CTS_HOLD_MARGIN = 10
+export CTS_SETUP_MARGIN = 0
+export CTS_HOLD_MARGIN = 5
 
 # clock tree: how much earlier than its input registers each macro is
 # clocked at the slow corner (ps)
@@ -33,7 +38,7 @@ export MACRO_CLOCK_LEAD = 15
 # routing may start
 export GRT_ADJUSTMENT = 0.10
 export GRT_SETUP_MARGIN = 5
-export GRT_HOLD_MARGIN = 8
+export GRT_HOLD_MARGIN = 5
 export GRT_SLEW_MARGIN = 10
 export GRT_LEAST_SETUP = -20
 export GRT_LEAST_HOLD = -5

@@ -263,7 +263,14 @@ estimate_parasitics -placement
 # Setup binds in func at the slow corner, hold at the fast corner in both
 # modes.
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+
+# The setup repair sizes every cell of the block together, for area as well,
+# whether or not an endpoint fails, and in run 25 it then buffered back what
+# the sizing lost: 1,491 buffers with no endpoint under the margin. It runs
+# here only where the tree makes setup fail.
+if {[worst_slack -max] < $::env(CTS_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+}
 repair_hold $::env(CTS_HOLD_MARGIN)
 
 detailed_placement
