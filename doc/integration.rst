@@ -175,7 +175,8 @@ Supply
 The block's supply pins are its M9 straps, which run north to south over the full
 height, 1.6 um wide and 6 um apart for each net. There are 13 straps of each net, with
 the first VSS strap centred at x = 3.0 um and the first VDD strap at 5.6 um, and the
-pin list gives every one. The supply pins also carry the shapes of the block's grid on
+pin list gives every one. Each strap ends on the north and south edges, where the grid
+also draws a pin shape 0.04 um long, so each strap has three lines in the list. The supply pins also carry the shapes of the block's grid on
 the layers below, which are not meant for connection.
 
 The chip must feed each rail in rows across the block, 50 um apart, with the VSS rows
