@@ -7,39 +7,40 @@ evs,bench_peak_issues,4
 evs,bench_sustained_rate,3.56
 evs,bench_workload_end_ns,4108
 evs,bench_workload_start_ns,1108
-evs,cell_area_um2,9424.23
-evs,core_area_um2,30908.7
+evs,cell_area_um2,9330.81
+evs,core_area_um2,30866.2
 evs,die_area_um2,30908.7
 evs,excepted_endpoints,8
 evs,exceptions,10
-evs,hold_slack_ns,0.009545
+evs,hold_slack_ns,0.009836
 evs,max_delays_ns,13.75
 evs,period_ns,1.25
-evs,power_mw,66.2652
-evs,setup_slack_ns,0.092177
-evs,synth_cells,51017
-evs,timed_endpoints,51544
-evs,wire_length_um,529241
+evs,power_mw,53.2289
+evs,setup_slack_ns,0.032042
+evs,synth_cells,50529
+evs,timed_endpoints,51696
+evs,wire_length_um,509498
 evs_b,bench_cycles,3452
 evs_b,bench_fill_issue_cycles,17
 evs_b,bench_idle_issue_cycles,5
 evs_b,bench_miss_rate,0.64
 evs_b,bench_peak_issues,4
+evs_b,bench_refill_wait_burst_cycles,8
 evs_b,bench_refill_wait_cycles,8
 evs_b,bench_refill_wait_line_rate_cycles,16
 evs_b,bench_sustained_rate,3.56
 evs_b,bench_workload_end_ns,4108
 evs_b,bench_workload_start_ns,1108
-evs_b,cell_area_um2,9424.23
-evs_b,core_area_um2,30908.7
+evs_b,cell_area_um2,9330.81
+evs_b,core_area_um2,30866.2
 evs_b,die_area_um2,30908.7
 evs_b,excepted_endpoints,8
 evs_b,exceptions,10
-evs_b,hold_slack_ns,0.009545
+evs_b,hold_slack_ns,0.009836
 evs_b,max_delays_ns,13.75
 evs_b,period_ns,1.25
-evs_b,power_mw,66.264
-evs_b,setup_slack_ns,0.082153
-evs_b,synth_cells,51154
-evs_b,timed_endpoints,51568
-evs_b,wire_length_um,529505
+evs_b,power_mw,53.2296
+evs_b,setup_slack_ns,0.020345
+evs_b,synth_cells,50543
+evs_b,timed_endpoints,51720
+evs_b,wire_length_um,509696
