@@ -30,6 +30,14 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 17     final         +27.3  0    +11.0  0         0      9,466      `cts-hold-buffers.rst`_
 18     final         +37.0  0    +9.8   0         0      9,424      `cts-hold-buffers.rst`_
 18b    metal ECO     +37.0  0    +9.8   0         0      9,424      `bstep-eco.rst`_
+19     final         +63.9  0    +11.3  0         0      9,426      `release-1.1.rst`_
+20     clock tree    \-     \-   \-     \-        \-     \-         `release-1.1.rst`_
+21     routed ECO    \-     \-   \-     0         \-     \-         `release-1.1.rst`_
+22     final         +76.0  0    +10.8  0         0      9,272      `release-1.1.rst`_
+23     placement     \-     \-   \-     \-        \-     \-         `release-1.1.rst`_
+24     final         +68.1  0    +10.7  0         0      9,383      `release-1.1.rst`_
+25     global route  \-     \-   \-     \-        \-     \-         `release-1.1.rst`_
+26     final         +16.5  0    +10.6  0         0      9,331      `release-1.1.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
@@ -49,7 +57,11 @@ every session (DR-37), and its slack includes those paths. It is the final A-ste
 signed off in ``make signoff`` from clean checkouts of commits 7786075 and 9aaa36f,
 which rebuilt the same netlist. Row 18b is the
 B-step, the metal change of run 18 (`bstep-eco.rst`_), with the same placed cells and
-its area unchanged.
+its area unchanged. Runs 19 to 26 recover power and area for release 1.1
+(`release-1.1.rst`_). From run 19 on the RTL has the clock gates of DR-38 to DR-42
+(50,529 cells), and from run 21 on the floorplan leaves out the rows on the north and
+south edges (R-5). Runs 20, 21, 23 and 25 were stopped at the stage given. Run 26 is
+the A-step of release 1.1.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -60,3 +72,4 @@ its area unchanged.
 .. _rtl-swap-age.rst: rtl-swap-age.rst
 .. _cts-hold-buffers.rst: cts-hold-buffers.rst
 .. _bstep-eco.rst: bstep-eco.rst
+.. _release-1.1.rst: release-1.1.rst

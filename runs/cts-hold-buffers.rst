@@ -194,9 +194,15 @@ three macros 13 ps ahead of every register and failed the project's skew budget
 (64.5 ps against 62.5 ps). Run 18's tree came out one level deeper than run 17's for
 its placement, which raised the insertion by about 100 ps. Its hold buffers are 487
 more than run 17's, most of them on scan hops and functional paths after global
-routing, and the cause was not traced.
+routing. Both were traced for release 1.1 on run 17's placement, rebuilt from its
+commit (`release-1.1.rst`_): the spine's level count stepped with the spacing of its
+buffers against the far leaf clusters, every register was padded to the depth of the
+gated groups below their ``ICGx1`` gates, and the 110 ps of deeper tree raised the
+hold violations before repair from -25.6 ns to -32.7 ns in total.
 
 The port-input class grows by 72 buffers. Its paths start at the pins with a
 minimum input delay of 0 from the mean clock arrival, so they pay for every
 register clocked later than the mean. Nothing in these runs targeted them, and
 the constraint stays as the interface specifies it.
+
+.. _release-1.1.rst: release-1.1.rst
