@@ -238,15 +238,33 @@ proc attach {iterm net} {
 
 # spare KINDS POINT PURPOSE NET takes the free spare of one of KINDS nearest
 # to POINT and drives NET from its output. Its inputs stay tied low until
-# they are attached.
+# they are attached. A cluster's last free flop is taken only where no other
+# is free: each cluster holds two, and a cluster left without one opened a
+# gap of 21.8 um to the nearest free flop in run 26's first B-step.
+proc free_flops {cluster} {
+  set count 0
+  foreach entry $::spares {
+    lassign $entry inst kind home
+    if {$home eq $cluster && $kind eq "SDFH" && [[output_of $inst] getNet] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc spare {kinds point purpose net} {
   set best ""
   foreach entry $::spares {
     lassign $entry inst kind cluster
     if {$kind ni $kinds || [[output_of $inst] getNet] ne "NULL"} continue
     set reach [distance $point [center $inst]]
-    if {$best eq "" || $reach < $best_reach} {
+    set rank $reach
+    if {$kind eq "SDFH" && [free_flops $cluster] < 2} {
+      set rank [expr {$reach + 1e6}]
+    }
+    if {$best eq "" || $rank < $best_rank} {
       set best $inst
+      set best_rank $rank
       set best_reach $reach
       set best_cluster $cluster
     }
