@@ -39,8 +39,8 @@ evs_b,exceptions,10
 evs_b,hold_slack_ns,0.009836
 evs_b,max_delays_ns,13.75
 evs_b,period_ns,1.25
-evs_b,power_mw,53.2296
-evs_b,setup_slack_ns,0.020345
+evs_b,power_mw,53.2294
+evs_b,setup_slack_ns,0.025699
 evs_b,synth_cells,50543
 evs_b,timed_endpoints,51720
-evs_b,wire_length_um,509696
+evs_b,wire_length_um,509623
