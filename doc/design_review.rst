@@ -427,21 +427,6 @@ but no target is missed.
      - Every A-step session times the hooks' loads as unknown in both modes, and the
        floorplan keeps each hook as one tie and one net (run 18).
      - B-step sign-off ``slack`` at every corner in both modes
-   * - R-6
-     - The B-step's goal does not show its change. ``refill_wait_cycles`` reads 8 on
-       both steps at one event in every second cycle and 16 on both at one per cycle.
-       Evenly spaced position-1 writes leave the A-step an idle macro cycle after each
-       one, and a steady line rate holds the skid at three, where both steps give the
-       writes the macro.
-     - medium
-     - The B-step bench adds a burst workload. In every 48 cycles the network port
-       sends 16 events at one per cycle, the last six of them position-1 writes of
-       flows whose heads wait behind other types, while two flows of the same macro
-       pop with a second event behind the head. The A-step holds both refills until
-       the writes end and reads 11 cycles. The B-step serves them at once and reads 8,
-       and its sign-off takes this figure as a second goal of at most 8 cycles.
-     - B-step bench, ``popenq``, refill bursts (``FIGURE refill_wait_burst_cycles``);
-       B-step sign-off ``goals``
    * - 38
      - The eight backlog macros now take their clock from a gate in their wrapper. The
        clock tree stage picks the macro clock pins that it hangs beside their own
@@ -514,7 +499,6 @@ but no target is missed.
      - None needed.
      - simulation beside release 1.0 as for DR-40, and once with ``scan_en`` high in 30%
        of the cycles (ports equal); four-state check on the RTL
-
    * - R-5
      - The abstract LEF of release 1.0 carries its blockages 0.023 um and its M9 straps
        0.009 um beyond the north and south edges. Chip-level LEF and DEF checks reject
@@ -533,6 +517,51 @@ but no target is missed.
        abstract written from the new floorplan and from a routed layout with the
        change, where all shapes lie inside; ``make handoff-check-selftest``, with one
        blockage and one strap pushed outside
+   * - R-6
+     - The B-step's goal does not show its change. ``refill_wait_cycles`` reads 8 on
+       both steps at one event in every second cycle and 16 on both at one per cycle.
+       Evenly spaced position-1 writes leave the A-step an idle macro cycle after each
+       one, and a steady line rate holds the skid at three, where both steps give the
+       writes the macro.
+     - medium
+     - The B-step bench adds a burst workload. In every 48 cycles the network port
+       sends 16 events at one per cycle, the last six of them position-1 writes of
+       flows whose heads wait behind other types, while two flows of the same macro
+       pop with a second event behind the head. The A-step holds both refills until
+       the writes end and reads 11 cycles. The B-step serves them at once and reads 8,
+       and its sign-off takes this figure as a second goal of at most 8 cycles.
+     - B-step bench, ``popenq``, refill bursts (``FIGURE refill_wait_burst_cycles``);
+       B-step sign-off ``goals``
+   * - R-7
+     - The record of the hold buffers leaves run 18's one level deeper ``clk`` tree
+       (insertion 468 ps against 356 ps at the slow corner) and its 487 more hold
+       buffers untraced.
+     - low
+     - Traced on run 17's placement, rebuilt from its commit. With the same tree
+       settings it gives 10 to 11 levels and run 18 12 to 13, and on run 18's placement
+       the depth steps with the spacing of the spine's buffers against the far leaf
+       clusters. The latest path ran through an ``ICGx1`` gate with two buffer levels
+       below it, to which every register was padded. The deeper tree raised the hold
+       violations before repair from -25.6 ns to -32.7 ns in total. Release 1.1 sizes
+       the gates, spaces the spine at a quarter of the strip and builds the tree of
+       BUFx8 and larger, and ``make checks`` holds the ``clk`` insertion at the slow
+       corner to 380 ps.
+     - *Runs*, record "Power and area recovery of release 1.1"; ``make checks``
+       (``clk slow insertion target``, seen to fail on run 18 at 468.2 ps)
+   * - R-8
+     - The README gives the utilization as 46.96% at the floorplan and 49.8% routed,
+       and ``make checks`` on the same layout prints 48.1% (14,881 of 30,909 um2), with
+       no basis named for any of them.
+     - low
+     - Each figure names its basis. The floorplan's 46.87% (46.96% in release 1.0)
+       counts the synthesized cells with every flop as its scan twin, the spares, the
+       taps and the macros before placement. ``make checks`` gives 48.1% for the placed
+       database after placement repair, before the clock tree and hold buffers. Both
+       are taken over the 30,909 um2 of the outline. The sign-off's 49.6% (49.8%)
+       counts every cell of the routed layout with the taps and macros, fillers left
+       out, over the rows' 30,866 um2, which is the outline less the two edge rows of
+       R-5 (the whole outline in release 1.0).
+     - README, table of targets; ``make checks`` (``utilization with spares``)
 
 The review also recomputed these figures and found that they hold.
 

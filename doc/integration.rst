@@ -61,12 +61,12 @@ the source of ``clk``. At the pins every rising edge of ``ctl_clk`` must fall on
 rising edge of ``clk``. The block times the paths between the two clocks as
 synchronous, in a window of 1.25 ns each way, with 75 ps of uncertainty. The skew
 between the two clock pins, jitter included, must therefore stay within 75 ps in either
-direction. Beyond that, the crossings of the final A-step (run 18) have 14.8 ps of slack for a
-``ctl_clk`` edge that arrives late and 54.4 ps for one that arrives early. There is no other
-clock, and no clock leaves the block.
+direction. Beyond that, the crossings of the A-step of release 1.1 (run 26) have 16.5 ps
+of slack for a ``ctl_clk`` edge that arrives late and 77.1 ps for one that arrives early,
+by the flow's final reports. There is no other clock, and no clock leaves the block.
 
 The block assumed 38 ps of setup and 8 ps of hold uncertainty on ``clk`` and 75 ps on
-``ctl_clk``. The two trees share no cell. Their insertion delay in run 18, from the pin
+``ctl_clk``. The two trees share no cell. Their insertion delay in run 26, from the pin
 to the clock pins of the registers and macros, nominal at each corner (``make
 checks``), is:
 
@@ -78,14 +78,15 @@ checks``), is:
      - slow corner
      - fast corner
    * - ``clk``
-     - 417 to 468 ps
-     - 246 to 278 ps
+     - 304 to 343 ps
+     - 186 to 213 ps
    * - ``ctl_clk``
-     - 459 to 492 ps
-     - 243 to 261 ps
+     - 344 to 367 ps
+     - 187 to 197 ps
 
-With the block's 5% derates the ``clk`` registers are reached 483 to 518 ps after the
-pin at the slow corner, 504 ps on average.
+With the block's 5% derates the ``clk`` registers are reached 348 to 375 ps after the
+pin at the slow corner, 365 ps on average. Release 1.0 reached them at 417 to 468 ps
+nominal, 483 to 518 ps with derates.
 
 The port budgets below count from the mean arrival at the block's registers, so the
 chip's tree should deliver the neighbours' clock edge at that time.
@@ -125,7 +126,7 @@ Port budgets
 
 Every input goes into a register beside its pin and every output comes from one. The
 constraints give each port a delay outside the block against the mean clock arrival at
-the block's registers. In run 18 the port registers are clocked within 16.9 ps of that
+the block's registers. In run 26 the port registers are clocked within 13.0 ps of that
 mean (sign-off).
 
 .. list-table::
@@ -184,9 +185,11 @@ halfway between the VDD rows, and every row must connect to every M9 strap of it
 This is the feed that the block's static drop analysis assumes (*eysturoy-evs
 specification*, section "Supply feed"). Between two rows the current runs along the
 straps. By the specification's estimate that run costs 1.3 mV of the rail's 14 mV at
-50 um, and 5.1 mV with rows 100 um apart. The sign-off analysis of run 18 reads 1.25%
-on VDD and 0.83% on VSS with rows 50 um apart, and 1.85% and 1.53% with rows 100 um
-apart (``make ir-feed``). In the workload the block draws about 95 mA at 0.7 V (66 mW).
+50 um, and 5.1 mV with rows 100 um apart. The sign-off analysis of run 26 reads 0.76%
+on VDD and 0.72% on VSS with rows 50 um apart. With rows 100 um apart release 1.0 read
+1.85% and 1.53% (``make ir-feed``), which was not run again for release 1.1, whose
+block draws less. In the workload the block draws about 76 mA at 0.7 V (53.2 mW),
+against 95 mA (66.3 mW) in release 1.0.
 
 The drop limit is 2% of the supply on each rail, and the block uses all of it,
 measured from its M9 pins. The drop in the chip's grid above those pins adds to it and
@@ -207,7 +210,7 @@ Scan
 ----
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
-A-step (run 18) chains 0 to 4 hold 771 flops and chains 5 to 15 hold 770, 12,325 in
+A-step (run 26) chains 0 to 4 hold 771 flops and chains 5 to 15 hold 770, 12,325 in
 all. The 116 ``ctl_clk`` flops sit at the tail of chain 15, behind the block's one
 lockup latch, which is clocked by ``clk``. The kit's scan flop has only an inverted
 output, so each flop passes the data inverted and a chain of odd length inverts it.
@@ -299,8 +302,9 @@ no uncertainty and zero delay outside every port, and sets the two side by side 
 port. The timing differences are reported and not judged. The resets are timed as
 inputs of their clock, as the model gives them.
 
-On the A-step layout of run 18 every pin agreed, and the model's figures less the flat
-block's were:
+On the A-step layout of run 26 (clean checkout of commit 65a550d) every pin agreed,
+every shape of the abstract lay inside the outline, and the model's figures less the
+flat block's were:
 
 .. list-table::
    :header-rows: 1
@@ -312,31 +316,31 @@ block's were:
      - largest difference, fast
    * - input setup
      - 229
-     - +0.15 ps (``s_axil_araddr[4]``)
-     - +0.11 ps (``s_axil_araddr[4]``)
+     - +0.03 ps (``s_axil_araddr[11]``)
+     - +0.25 ps (``s_axil_araddr[5]``)
    * - input hold
      - 227
      - 0.00 ps
-     - 0.00 ps
+     - -0.01 ps (``fbk_in_field[31]``)
    * - output, latest change
      - 225
-     - +1.24 ps (``tmr_out_field[14]``)
-     - +0.68 ps (``scan_out[15]``)
+     - +1.12 ps (``scan_out[15]``)
+     - +0.67 ps (``scan_out[15]``)
    * - output, earliest change
      - 225
-     - -0.85 ps (``scan_out[15]``)
-     - -0.27 ps (``s_axil_rdata[11]``)
+     - -0.70 ps (``scan_out[15]``)
+     - -0.27 ps (``s_axil_rdata[14]``)
    * - ``clk`` arrival, earliest and latest
      -
-     - +20.83 and -23.41 ps
-     - +12.29 and -13.88 ps
+     - +15.20 and -17.12 ps
+     - +9.30 and -10.65 ps
    * - ``ctl_clk`` arrival, earliest and latest
      -
-     - +22.96 and -24.59 ps
-     - +12.17 and -13.04 ps
+     - +17.18 and -18.37 ps
+     - +9.34 and -9.85 ps
 
 The B-step's views of the same run give the same pin list, and the same figures against
-its own flat block within 0.2 ps. The two steps' models were not compared arc by arc.
+its own flat block within 0.1 ps (commit d91a366). The two steps' models were not compared arc by arc.
 
 The ports agree within 1.25 ps. The clock arrivals differ by the derate, which the
 model's clock tree delays do not carry: at the slow corner the model gives ``clk`` 417

@@ -1,7 +1,7 @@
 Layout pictures
 ===============
 
-Both pictures come from run 18 of the run table in Runs, drawn by OpenROAD
+Both pictures come from run 26 of the run table in Runs (release 1.1), drawn by OpenROAD
 from the DEF files of the flow with ``make pictures``. The
 scripts are ``flow/image.tcl`` and ``flow/congestion.tcl``.
 

@@ -610,9 +610,10 @@ clock gates and other cells estimated above. The floorplan therefore sets a core
 derivation is under *Floorplan*.
 
 The size that the customer's figure of about 50,000 cells describes is the
-synthesized netlist: 51,017 cells at the final A-step RTL, 2% above it. The layout
-adds buffers and trees to that netlist, and the routed A-step has 61,818 placed cells
-(run 18, counted by ``make cell-classes``):
+synthesized netlist: 50,529 cells at the A-step RTL of release 1.1 (51,017 in release
+1.0), 1% above it. The layout adds buffers and trees to that netlist, and the routed
+A-step of release 1.1 has 57,569 placed cells (run 26, counted by ``make
+cell-classes``; release 1.0 had 61,818):
 
 .. list-table::
    :header-rows: 1
@@ -621,24 +622,24 @@ adds buffers and trees to that netlist, and the routed A-step has 61,818 placed 
    * - class
      - cells
    * - synthesized logic
-     - 27,523
+     - 27,407
    * - synthesized buffers and inverters
-     - 9,681
+     - 9,913
    * - flops and clock gates
-     - 12,487
+     - 12,563
    * - synthesized ties, the nine ECO hooks among them
      - 10
-   * - hold buffers: macro inputs 1,223, scan shift 797, port inputs 687, functional
-       566, crossings 420
-     - 3,693
-   * - repair buffers (placement 4,489, clock tree 55, global route 2, routed ECO 3)
-     - 4,549
-   * - logic rebuilt by repair, in place of 1,316 synthesized cells
-     - 901
+   * - hold buffers: macro inputs 758, scan shift 745, functional 365, port inputs 329,
+       crossings 226
+     - 2,423
+   * - repair buffers (placement 1,624, clock tree 13, global route 256, routed ECO 22)
+     - 1,915
+   * - logic rebuilt by repair, in place of 636 synthesized cells
+     - 436
    * - clock trees
-     - 1,042
+     - 1,293
    * - scan enable tree
-     - 669
+     - 346
    * - port buffers
      - 438
    * - spares and their ties
@@ -646,14 +647,15 @@ adds buffers and trees to that netlist, and the routed A-step has 61,818 placed 
    * - lockup latch
      - 1
    * - placed cells
-     - 61,818
+     - 57,569
 
-So the placed block is about 62,000 cells, of which about 12,100 come from the layout.
+So the placed block is about 58,000 cells, of which about 7,700 come from the layout.
 The hold buffers pay for the macros' 50 ps hold requirement, for the zero minimum
 delay of the input ports, for the 75 ps uncertainty of the crossings and for the skew
 between clock leaves. They were 5,911 before the scan chains followed the clock
-leaves and the macros were clocked ahead of their input registers (*Runs*, record
-"Hold buffers at their causes").
+leaves and the macros were clocked ahead of their input registers, and 3,693 in
+release 1.0, before hold repair could use the kit's hold buffers (*Runs*, records
+"Hold buffers at their causes" and "Power and area recovery of release 1.1").
 
 The backlog macros form a single column of eight, 8 x 42.0 = 336 um tall, which leaves
 368 - 336 = 32 um at mid-height. The west ingress ports need 129 pins. At two M4 tracks
@@ -1132,17 +1134,22 @@ for hold, and that of ``ctl_clk`` is 75 ps for both, which we also apply to the
 crossings. There is no asynchronous clock.
 
 The two trees are built separately and have no cell in common, so timing gives the
-crossing paths no credit for a common path. In the final A-step layout (run 18) the
-``clk`` tree reaches its registers 483 to 518 ps after the pin at the slow corner with
-derates (mean 504 ps), and the ``ctl_clk`` tree, with its matching buffers, 505 to 525
-ps (mean 507 ps). The tree builder chose 13 levels for this placement, one more than
-in run 17, whose tree ended at a mean of 415 ps. The chip may deliver the two edges a little apart. The crossings
-are timed with the 75 ps uncertainty of ``ctl_clk``, so the skew between the two clock
-pins, jitter included, must stay within 75 ps each way. Beyond that the crossings have
-14.8 ps of slack for a ``ctl_clk`` edge that arrives late and 54.4 ps for one that
-arrives early (run 18). The flow's final reports give both figures for every layout. Every crossing is register to register. The
-scheduler reads only the ``clk`` copies of the configuration beside slot control, and
-the register block reads the counters and status through a ``ctl_clk`` register.
+crossing paths no credit for a common path. The ``clk`` tree runs a spine from the
+south pin to the middle of the strip, with its buffers a quarter of the strip apart,
+and is built of BUFx8 and larger buffers. Each clock gate of more than ten registers
+is sized to ``ICGx8DC``, so that its group hangs one leaf level below it, like an
+ungated leaf. In the A-step of release 1.1 (run 26) the ``clk`` tree reaches its
+registers 348 to 375 ps after the pin at the slow corner with derates (mean 365 ps),
+and the ``ctl_clk`` tree, with its matching buffers, 377 to 393 ps (mean 379 ps).
+Release 1.0's tree had 13 levels and ended at 483 to 518 ps (*Runs*, record "Power
+and area recovery of release 1.1"). The chip may deliver the two edges a little
+apart. The crossings are timed with the 75 ps uncertainty of ``ctl_clk``, so the skew
+between the two clock pins, jitter included, must stay within 75 ps each way. Beyond
+that the crossings have 16.5 ps of slack for a ``ctl_clk`` edge that arrives late and
+77.1 ps for one that arrives early (run 26). The flow's final reports give both figures
+for every layout. Every crossing is register to register. The scheduler reads only
+the ``clk`` copies of the configuration beside slot control, and the register block
+reads the counters and status through a ``ctl_clk`` register.
 
 The RTL instantiates its clock gates through ``evs_clock_gate`` (an ICG cell with its
 test enable on ``scan_en``). They gate the head registers (one gate per slot and
@@ -1196,9 +1203,11 @@ per edge for a macro clock pin and 0.35 uW for a closed gate.
      - 198
      - 0.2
 
-The macro read data now starts at a gated clock. The tree builder must balance that
-leaf with the capture registers beside the macro, and the hold repair of the macro
-inputs sees the gate's delay on the macro side.
+The macro read data now starts at a gated clock. The clock tree stage takes the ten
+macro gates off the tree, hangs each beside the nearest register of the macro's unit
+that no other gate clocks, and taps and sizes it so that the macro pin is clocked up
+to 15 ps before the mean of its input registers, as the macro clock buffers of
+release 1.0 were.
 
 The block has full scan in 16 chains, balanced to within one flop (about 760 flops each
 at 12,100 flops), stitched by location after the first global placement. In mode

@@ -129,13 +129,16 @@ in the RTL").
 Coverage and mutants
 --------------------
 
-From the sign-off run named above: lines 100% (546 of 546) and branches 98.7% (220 of
-223, bar 90%), control mutants 15 of 20 caught (bar 14) and all mutants 28 of 30 (bar
-26). The branches not reached are an aged swap read held back by a miss-path write and
+From the sign-off run of release 1.1 (clean checkout of commit 65a550d): lines 100%
+(545 of 545) and branches 98.6% (217 of 220, bar 90%), control mutants 16 of 20 caught
+(bar 14) and all mutants 27 of 30 (bar 26). Release 1.0 read 546 of 546 lines, 220 of
+223 branches, 15 of 20 and 28 of 30. The branches not reached are an aged swap read held back by a miss-path write and
 a ``WAIT_LIMIT`` write with one byte strobe in each of its two bytes. The two paths
 that dropped a swap, unreachable by any input, were removed from the RTL (DR-36). The
 survivors were each examined and are listed with the reason that no test catches them.
-The draw follows the RTL, so the numbers differ from the earlier runs'.
+The draw follows the RTL, so the numbers differ from the earlier runs'. Mutant 109 of
+release 1.0, the enqueue write stuck first over a refill read, is not in the draw of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +168,17 @@ The draw follows the RTL, so the numbers differ from the earlier runs'.
        ``swap_wait_q[2]`` is not constant: it is 1 from the fifth cycle of waiting on,
        and a scratch RTL with it held at 0 never ages a swap read and fails the DR-25
        case of the ``swap`` run (flow 40 not issued within 64 cycles)
-   * - 105
+   * - 29
+     - ``merge_accept`` stuck at 1 in the condition that sets a pending bit
+     - the bit's clock gate opens only at reset, at a swap commit of the slot and for
+       an accepted merge into the slot, and a merge never meets a commit of its own
+       slot (DR-40), so the condition is met only where ``merge_accept`` is 1. In
+       release 1.0, without the gate, the ``random`` run caught it. The locked bench
+       cannot take a new case, and the sign-off's proof did not decide it
+   * - 106
      - an enqueue waits for the refill to return instead of for its read grant
      - visible only as a later issue of a stalled event, which the interface
-       describes but the bench does not judge
-   * - 109
-     - the enqueue write always first over a refill read
-     - in the A-step the refill-first select is tied to write-first by its ECO tie
-       cell, so the two are the same; a B-step bench catches it
+       describes but the bench does not judge (105 in release 1.0)
 
 The sign-off of the same layout with the bench before the fill latency was judged
 (commit 5929c5f) caught 14 of 20 control mutants. Mutant 94 there, one more masked cycle
@@ -209,7 +215,7 @@ by ``tests/cases/checks/make_cases.py``.
    * - ``check-utilization``
      - SLVT share, spare gate and flop area, distance of each spare kind to every core
        point
-     - pass: SLVT 2.0%, spares 0.65% and 0.50%, reach 18.9 and 19.6 um over the free
+     - pass: SLVT 2.0%, spares 0.66% and 0.51%, reach 19.0 and 19.5 um over the free
        spares
    * - ``check-scan``
      - 16 chains within one flop, lockup latch at the clock move, no chain ending on a
@@ -217,14 +223,19 @@ by ``tests/cases/checks/make_cases.py``.
      - pass: 770 to 771 flops
    * - ``check-clock``
      - skew and insertion per clock and corner against a budget of 62.5 ps skew (5% of
-       the period) and 625 ps insertion
-     - pass: clk skew 51.5 ps and insertion 468 ps at the slow corner
+       the period) and 625 ps insertion, and the release 1.1 target of 380 ps for the
+       ``clk`` insertion at the slow corner
+     - pass: clk skew 38.7 ps and insertion 342.5 ps at the slow corner
    * - ``check-scan-shift``
      - a pattern shifted through all 16 chains of the final netlist
      - pass
    * - ``check-xcheck``
      - no control output unknown after reset, four-state, RTL and final netlist
      - pass
+
+The figures above are those of run 26, the A-step of release 1.1. The release target
+of the clock check was seen to fail on the layout of release 1.0 (run 18), where it
+reads 468.2 ps against 380 ps and the check exits 1.
 
 B-step test plan
 ----------------
@@ -261,13 +272,15 @@ seen to fail on a workload of five events per 8-cycle frame. A ``ctl_clk`` reset
 acts at the capture edge itself is not reached, and the flag model judges no read in
 the random runs.
 
-In the B-step's full sign-off (``signoff run signoff/evs_b.toml``, on the ECO of run
-18) the bench passed on the RTL and in gate simulation of the routed netlist (24
-items), with lines 100% (558 of 558) and branches 98.7% (224 of 227), the same three
-branches as in the A-step unreached. Mutants: 28 of 30 caught and 16 of 20 in control
-logic. The survivors are 16, 22, 92, 97, 98 and 105 of the table above, at the same
-lines of the patched RTL. Mutant 109, the enqueue write stuck first at a backlog
-arbiter, is caught on the B-step by the ``peak`` run.
+In the B-step's full sign-off of release 1.1 (``signoff run signoff/evs_b.toml``, on
+the ECO of run 26, clean checkout of commit 65a550d) the bench passed on the RTL and
+in gate simulation of the routed netlist (24 items), with lines 100% (557 of 557) and
+branches 98.7% (221 of 224), the same three branches as in the A-step unreached.
+Mutants: 27 of 30 caught and 16 of 20 in control logic. The survivors are 16, 22, 29,
+92, 97, 98 and 106 of the table above, at the same lines of the patched RTL. In
+release 1.0 the B-step read 28 of 30 and 16 of 20, and its ``peak`` run caught the
+enqueue write stuck first at a backlog arbiter, which the draw of release 1.1 does not
+contain.
 
 .. list-table::
    :header-rows: 1

@@ -38,6 +38,7 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 24     final         +68.1  0    +10.7  0         0      9,383      `release-1.1.rst`_
 25     global route  \-     \-   \-     \-        \-     \-         `release-1.1.rst`_
 26     final         +16.5  0    +10.6  0         0      9,331      `release-1.1.rst`_
+26b    metal ECO     +2.9   0    +10.6  0         0      9,331      `release-1.1.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
@@ -61,7 +62,8 @@ its area unchanged. Runs 19 to 26 recover power and area for release 1.1
 (`release-1.1.rst`_). From run 19 on the RTL has the clock gates of DR-38 to DR-42
 (50,529 cells), and from run 21 on the floorplan leaves out the rows on the north and
 south edges (R-5). Runs 20, 21, 23 and 25 were stopped at the stage given. Run 26 is
-the A-step of release 1.1.
+the A-step of release 1.1, and row 26b its B-step, the metal change with the spare
+flop choice of commit d91a366.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst

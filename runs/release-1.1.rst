@@ -132,6 +132,23 @@ Run 26 gave up 20.5 ps of the flow's setup slack against run 18 (+16.5 against +
 and 59.6 ps against run 22, which the clock tree stage's broad resizing had bought
 with 1,454 buffers. Its hold is 0.8 ps above run 18's at the flow's extraction.
 
+B-step
+------
+
+The B-step's metal change ran on run 26 as it had on run 18. Its first layout passed
+sign-off (SIGNOFF PASS in the clean checkout of commit 65a550d) but failed ``make
+checks-b``::
+
+  utilization: spare flops reach    worst 21.8 um at (0, 173) over 31600 points, 124 free, limit 20  FAIL
+
+The change took both flops of cluster 14, beside the west ingress skids at y = 173
+um, since they were the nearest to two of its four select registers, and the nearest
+free flop to the west edge there was then 21.8 um away. The change now takes a
+cluster's last free flop only where no other flop is free, and the second B-step takes
+flops of clusters 13, 14, 15 and 39, one each. Its free flops reach every core point
+within 19.5 um, as the A-step's do, and the flow's setup slack of its new paths rose
+from -4.9 to +2.9 ps at the slow corner on the flow's extraction.
+
 Breakdown of release 1.1
 ------------------------
 
