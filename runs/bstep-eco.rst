@@ -167,3 +167,44 @@ figure                                 A-step RTL  B-step RTL
 ``signoff/evs_b.toml`` takes ``bench_refill_wait_burst_cycles`` as a second goal of at
 most 8 cycles. The full B-step sign-off with its ``goals`` check, gate simulation,
 coverage and mutants has not been run with the new case.
+
+Release 1.1
+-----------
+
+Release 1.1 made the same change on run 26, the A-step with the clock gates of DR-38
+to DR-42 and the shallower clock tree (`release-1.1.rst`_). Its first layout passed
+sign-off but failed ``make checks-b`` on the reach of the free spare flops (21.8 um),
+and the change now leaves every cluster one free flop where it can. The second layout
+uses 21 spares and routes 62 nets again, with no router violation. In the clean
+checkout of commit 65a550d, updated to commit d91a366 for the spare choice, it ended
+SIGNOFF PASS, and ``signoff run --release`` passed at commit 58907b9 (30 passed, record
+26 of 26)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS evs_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+=========================  ==========  ==========  ===========
+figure                     A-step      B-step      B-step, 1.0
+=========================  ==========  ==========  ===========
+setup slack, SS ``func``   +32.0 ps    +25.7 ps    +82.2 ps
+hold slack, FF             +9.8 ps     +9.8 ps     +9.5 ps
+drop VDD / VSS             0.76/0.72%  0.76/0.72%  1.25/0.83%
+power                      53.2 mW     53.2 mW     66.3 mW
+synthesized cells          50,529      50,543      51,154
+placed cells               57,569      57,569      61,818
+``refill_wait_cycles``     \-          8           8
+burst refill wait          \-          8           \-
+mutants caught             27/30       27/30       28/30
+control mutants caught     16/20       16/20       16/20
+=========================  ==========  ==========  ===========
+
+In the same checkout ``make checks-b`` passed: 16 chains of 770 or 771 flops (12,331),
+shift through every chain, spare reach 19.1 um for gates and 19.5 um for flops over the
+615 gates and 124 flops still free, clock skew 38.7 ps, and the four-state reset
+check. ``make xor`` found every layer below M1 equal and M2 to M7 with V1 to V6
+changed, and its self-test found the moved cell. ``make bstep-equiv`` ended
+EQUIVALENT, and both read-backs passed with every shape of the abstract inside the
+outline.
+
+.. _release-1.1.rst: release-1.1.rst

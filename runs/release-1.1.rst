@@ -27,12 +27,12 @@ builder gave run 17 10 to 11 levels and 394 to 407 ps, and run 18 12 to 13 level
 477 to 497 ps, with the same 49 um spacing of its spine buffers. On run 18's placement
 alone the depth moves with that spacing:
 
-==========================  ======  ======  ======  ======  ======  ======
-spine spacing (um)          45      49      52      60      80      100
-==========================  ======  ======  ======  ======  ======  ======
-levels                      12-13   12-13   11-12   9-10    7-8     8-9
-builder's latency (ps)      445-465 477-497 449-467 384-404 351-371 336-351
-==========================  ======  ======  ======  ======  ======  ======
+==========================  =======  =======  =======  =======  =======  =======
+spine spacing (um)          45       49       52       60       80       100
+==========================  =======  =======  =======  =======  =======  =======
+levels                      12-13    12-13    11-12    9-10     7-8      8-9
+builder's latency (ps)      445-465  477-497  449-467  384-404  351-371  336-351
+==========================  =======  =======  =======  =======  =======  =======
 
 So the level count followed where the far leaf clusters fell against the spacing, and
 the placement change of DR-37 moved them by enough. The latest path of run 18 ran
