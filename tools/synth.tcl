@@ -1,4 +1,4 @@
-# evs synthesis at the slow corner; arguments: output folder, then the RTL files in order
+# evs synthesis at the slow corner against SDC_FUNC; arguments: output folder, then the RTL files in order
 
 set out [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
@@ -51,7 +51,7 @@ set_design_rules -same_polarity
 
 read_rtl -top evs {*}$rtl_files
 link_design evs
-read_sdc -read_dir /opt/signoff constraints/evs_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # The B-step hooks and the RTL's clock gates stay as instantiated.
 set tie_cells [get_cells -hierarchical -filter "ref_name == TIELOx1_ASAP7_75t_R"]
