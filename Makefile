@@ -3,11 +3,19 @@
 include tools/tools.mk
 include flow/config.mk
 
-FLOW := build/flow
+# GRADE=f builds the 900 MHz grade evs_f from the same RTL in build/flow_f,
+# with the settings of flow/config_f.mk over the common ones.
+GRADE ?=
+GRADE_CONFIG := $(if $(GRADE),flow/config_$(GRADE).mk)
+ifneq ($(GRADE),)
+include $(GRADE_CONFIG)
+endif
+
+FLOW := build/flow$(if $(GRADE),_$(GRADE))
 STAMPS := $(FLOW)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-LAYOUT_COMMON := flow/setup.tcl flow/config.mk tools/tools.mk $(SDC_FUNC) $(wildcard tools/hooks/*.tcl)
+LAYOUT_COMMON := flow/setup.tcl flow/config.mk $(GRADE_CONFIG) tools/tools.mk $(SDC_FUNC) $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth floorplan place images
 .DELETE_ON_ERROR:
@@ -35,7 +43,7 @@ FORCE:
 
 # Synthesis
 
-SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC) flow/count_cells.py
+SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(GRADE_CONFIG) flow/count_cells.py
 
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL))
@@ -82,6 +90,7 @@ CI_BUILD := build/ci
 CI_THREADS := 4
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_SIGNOFF_CHECKS_B := lock,design,bench
+CI_SIGNOFF_CHECKS_F := lock,design,bench
 
 .PHONY: ci equiv equiv-selftest place-checks place-checks-selftest
 
@@ -91,10 +100,12 @@ ci:
 	@rm -f $(CI_BUILD)/times.txt
 	$(call ci_step,signoff,signoff run signoff/evs.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff -j $(CI_THREADS))
 	$(call ci_step,signoff-b,$(MAKE) --no-print-directory bstep-sources && signoff run signoff/evs_b.toml --only $(CI_SIGNOFF_CHECKS_B) --out $(CI_BUILD)/signoff-b -j $(CI_THREADS))
+	$(call ci_step,signoff-f,$(MAKE) --no-print-directory grade-sources-check && signoff run signoff/evs_f.toml --only $(CI_SIGNOFF_CHECKS_F) --out $(CI_BUILD)/signoff-f -j $(CI_THREADS))
 	$(call ci_step,place,$(MAKE) --no-print-directory place)
 	$(call ci_step,place-checks,$(MAKE) --no-print-directory place-checks)
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
 	$(call ci_step,early,signoff run signoff/evs.toml --early $(FLOW)/place/evs.def --out $(CI_BUILD)/early -j $(CI_THREADS))
+	$(call ci_step,early-f,$(MAKE) --no-print-directory GRADE=f synth && signoff run signoff/evs_f.toml --early build/flow_f/synth/evs.v --out $(CI_BUILD)/early-f -j $(CI_THREADS))
 	$(call ci_step,check-floorplan,test -f checks/checks.mk && $(MAKE) --no-print-directory check-floorplan)
 	@cat $(CI_BUILD)/times.txt
 	@echo "ci: $$(wc -l < $(CI_BUILD)/times.txt) passed, 0 failed"
@@ -473,6 +484,70 @@ $(FLOW)/cells/%.tsv: $(FLOW)/%/evs.odb flow/cell_dump.tcl
 
 $(FLOW)/cells/classes.rpt: $(foreach stage,$(CELL_STAGES),$(FLOW)/cells/$(stage).tsv) flow/cell_classes.py $(FLOW)/synth/evs.v
 	python3 flow/cell_classes.py $(FLOW)/synth/evs.v $(foreach stage,$(CELL_STAGES),$(stage)=$(FLOW)/cells/$(stage).tsv) > $@
+
+# 900 MHz grade
+
+# Its functional SDC and design description are written from evs's by
+# flow/grade.py and committed. The check writes them again and compares.
+GRADE_SOURCES := constraints/evs_f_func.sdc design_f.json
+GRADE_CHECK := build/grade-sources
+
+.PHONY: grade grade-sources grade-sources-check grade-sources-selftest signoff-f checks-f handoff-check-f
+
+grade:
+	$(MAKE) --no-print-directory GRADE=f all
+
+grade-sources:
+	python3 flow/grade.py --sdc constraints/evs_func.sdc constraints/evs_f_func.sdc --design design.json design_f.json
+
+grade-sources-check:
+	@rm -rf $(GRADE_CHECK)/check
+	@mkdir -p $(GRADE_CHECK)/check
+	@python3 flow/grade.py --sdc $(or $(GRADE_SDC_SOURCE),constraints/evs_func.sdc) $(GRADE_CHECK)/check/evs_f_func.sdc \
+	  --design design.json $(GRADE_CHECK)/check/design_f.json || { echo "grade-sources-check: the generator failed  FAIL"; exit 1; }
+	@status=0; for file in $(GRADE_SOURCES); do \
+	  if cmp -s $(or $(GRADE_COMMITTED),.)/$$file $(GRADE_CHECK)/check/$$(basename $$file); then echo "grade-sources-check: $$file  PASS"; \
+	  else diff $(or $(GRADE_COMMITTED),.)/$$file $(GRADE_CHECK)/check/$$(basename $$file) | head -10; echo "grade-sources-check: $$file differs  FAIL"; status=1; fi; \
+	done; exit $$status
+
+# The check must fail on an 800 MHz SDC whose clk period moved, and on a
+# committed grade SDC with one budget edited by hand.
+grade-sources-selftest:
+	@rm -rf $(GRADE_CHECK)/selftest
+	@mkdir -p $(GRADE_CHECK)/selftest/constraints
+	sed 's/-period 1250 /-period 1200 /' constraints/evs_func.sdc > $(GRADE_CHECK)/selftest/moved_period.sdc
+	@if $(MAKE) --no-print-directory grade-sources-check GRADE_SDC_SOURCE=$(GRADE_CHECK)/selftest/moved_period.sdc > $(GRADE_CHECK)/selftest/moved_period.log 2>&1; \
+	  then echo "grade-sources-selftest: the moved period passed  FAIL"; exit 1; fi
+	@grep -q 'holds 1200, where 1250 is due' $(GRADE_CHECK)/selftest/moved_period.log && echo "grade-sources-selftest: the moved period stops the generator"
+	sed 's/-max 444 $$ingress_inputs/-max 450 $$ingress_inputs/' constraints/evs_f_func.sdc > $(GRADE_CHECK)/selftest/constraints/evs_f_func.sdc
+	cp design_f.json $(GRADE_CHECK)/selftest/
+	@if $(MAKE) --no-print-directory grade-sources-check GRADE_COMMITTED=$(GRADE_CHECK)/selftest > $(GRADE_CHECK)/selftest/edited.log 2>&1; \
+	  then echo "grade-sources-selftest: the edited budget passed  FAIL"; exit 1; fi
+	@grep -q 'evs_f_func.sdc differs  FAIL' $(GRADE_CHECK)/selftest/edited.log && echo "grade-sources-selftest: the edited budget is found"
+	@echo "grade-sources-selftest: PASS"
+
+signoff-f:
+	$(MAKE) --no-print-directory GRADE=f all
+	signoff run signoff/evs_f.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+checks-f:
+	$(MAKE) --no-print-directory GRADE=f checks
+
+handoff-check-f:
+	$(MAKE) --no-print-directory GRADE=f handoff-check
+
+# Worst path of each class at a stage, with depth, wire length and
+# threshold mix: make path-classes CLASS_STAGE=place (cts, grt or final)
+
+CLASS_STAGE ?= place
+CLASS_PARASITICS = $(if $(filter final,$(CLASS_STAGE)),spef,$(if $(filter grt,$(CLASS_STAGE)),global_routing,placement))
+
+.PHONY: path-classes
+path-classes: $(FLOW)/$(CLASS_STAGE)/evs.odb flow/path_classes.tcl
+	CLASS_OUT=$(FLOW)/$(CLASS_STAGE)/path_classes.rpt CLASS_THREADS=4 CLASS_PARASITICS=$(CLASS_PARASITICS) \
+	  CLASS_SPEF=$(FLOW)/final/evs.spef CLASS_TREE_BUILT=$(if $(filter place,$(CLASS_STAGE)),0,1) FLOW_IN=$< \
+	  $(LAYOUT_RUN) flow/path_classes.tcl > $(FLOW)/$(CLASS_STAGE)/path_classes.log 2>&1 || { tail -20 $(FLOW)/$(CLASS_STAGE)/path_classes.log; exit 1; }
+	cat $(FLOW)/$(CLASS_STAGE)/path_classes.rpt
 
 # B-step sources: the A-step RTL and bench with the ECO's patches, in a copy
 

@@ -1,17 +1,19 @@
 # Project checks beyond the sign-off command, included from the top Makefile
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks$(if $(GRADE),_$(GRADE))
+CLOCK_PERIOD_PS ?= 1250
+CLOCK_SKEW_PS ?= 62.5
 CHECKS_THREADS := 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Inputs
 
-PLACED_DEF ?= build/flow/place/evs.def
+PLACED_DEF ?= $(FLOW)/place/evs.def
 START_DEF ?= $(PLACED_DEF)
 ROUTED_DEF ?=
-FINAL_DEF ?= build/flow/final/evs.def
-FINAL_NETLIST ?= build/flow/final/evs.v
-FINAL_SPEF ?= build/flow/final/evs.spef
+FINAL_DEF ?= $(FLOW)/final/evs.def
+FINAL_NETLIST ?= $(FLOW)/final/evs.v
+FINAL_SPEF ?= $(FLOW)/final/evs.spef
 FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
 FINAL_SPEF_FAST ?= $(FINAL_SPEF)
 FLOW_SETTINGS ?= flow
@@ -59,7 +61,7 @@ check-scan:
 	$(call run_check,scan,python3 checks/scan.py $(SCAN_DESIGN) --lef $(CHECKS_LEF) --spares $(SPARE_PATTERNS))
 
 check-clock:
-	$(call run_check,clock,PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SLOW=$(FINAL_SPEF_SLOW) \
+	$(call run_check,clock,PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SLOW=$(FINAL_SPEF_SLOW) \
 	  CLOCK_SPEF_FAST=$(FINAL_SPEF_FAST) CLOCK_TABLE=$(CHECKS_BUILD)/clock_tree.txt \
 	  openroad -no_splash -threads $(CHECKS_THREADS) -exit checks/clock_tree.tcl)
 

@@ -1,14 +1,17 @@
 # Clock tree skew and insertion delay per clock and corner, on the routed design
 
 # Budgets in ps. Skew is held to 5% of the clk period for both clocks, because
-# ctl_clk registers trade data with clk registers in 1.25 ns windows. The two
+# ctl_clk registers trade data with clk registers in one clk period. The two
 # trees share no cell, so a crossing path takes the 5% derate on both whole
-# trees, 10% of the insertion delay: 625 ps keeps that within the same 5%.
-set skew_budget 62.5
-set insertion_budget 625.0
+# trees, 10% of the insertion delay: half the period keeps that within the
+# same 5%. CLOCK_PERIOD_PS and CLOCK_SKEW_PS give a grade's figures; the 900
+# MHz grade takes 55 ps, 5% of its period rounded down.
+set period [expr {[info exists ::env(CLOCK_PERIOD_PS)] ? $::env(CLOCK_PERIOD_PS) : 1250.0}]
+set skew_budget [expr {[info exists ::env(CLOCK_SKEW_PS)] ? $::env(CLOCK_SKEW_PS) : 0.05 * $period}]
+set insertion_budget [expr {0.5 * $period}]
 
 # Release 1.1 holds the clk tree at the slow corner to 380 ps, where the
-# release 1.0 tree reached 468 ps.
+# release 1.0 tree reached 468 ps. The 900 MHz grade keeps the same target.
 set insertion_targets {clk,slow 380.0}
 
 set kit $::env(PLATFORM_DIR)
@@ -59,8 +62,8 @@ read_spef -corner fast $::env(CLOCK_SPEF_FAST)
 
 # Only the trees are measured, so the clocks are made here without the
 # functional SDC and its derates: the figures are nominal at each corner.
-create_clock -name clk -period 1250 [get_ports clk]
-create_clock -name ctl_clk -period 2500 [get_ports ctl_clk]
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name ctl_clk -period [expr {2 * $period}] [get_ports ctl_clk]
 set_propagated_clock [all_clocks]
 
 # Latency at every sink
