@@ -267,9 +267,13 @@ repair_design_with_scan_enable
 # The setup repair sizes every cell of the block together, for area as well,
 # whether or not an endpoint fails, and in run 25 it then buffered back what
 # the sizing lost: 1,491 buffers with no endpoint under the margin. It runs
-# here only where the tree makes setup fail.
+# here only where the tree makes setup fail, and only sizes cells and swaps
+# thresholds and pins. On the 900 MHz grade's first tree (run 27) eleven ends
+# failed, most of them head bank gate enables, whose gates are clocked about
+# 120 ps before the registers; buffering took 1,738 cells for them, sizing
+# alone none.
 if {[worst_slack -max] < $::env(CTS_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -sequence size,vt_swap,swap
 }
 repair_hold $::env(CTS_HOLD_MARGIN)
 
