@@ -23,11 +23,12 @@ switch $::env(CLASS_PARASITICS) {
 # Classes
 
 # Each class is named by its start and end registers. The grant loop runs
-# from slot state through the type arbiters back into slot state, the head
-# bank select from the head registers to the issue stage, the refill return
-# from the backlog's read capture into the heads, and the macro read from a
-# macro's outputs. Crossings and ports are named by clock and port.
-set slot_state {u_slot_ctrl.countdown_q* u_slot_ctrl.valid_q* u_slot_ctrl.g_type_arbiter* u_slot_ctrl.issue_slot* u_slot_ctrl.swapping_q* u_slot_ctrl.draining_q*}
+# from slot state (masks, counts, offer pointers) through the type arbiters
+# back into slot state, the head bank select from the head registers to the
+# issue stage, the refill return from the backlog's read capture into the
+# heads, and the macro read from a macro's outputs. Crossings and ports are
+# named by clock and port.
+set slot_state {u_slot_ctrl.countdown_q* u_slot_ctrl.valid_q* u_slot_ctrl.count_q* u_slot_ctrl.pointer_q* u_slot_ctrl.g_type_arbiter* u_slot_ctrl.issue_slot* u_slot_ctrl.swapping_q* u_slot_ctrl.draining_q*}
 proc register_pins {patterns kind} {
   set pins {}
   foreach pattern $patterns {
@@ -67,6 +68,7 @@ set classes [list \
   "head bank select" [list -from [register_clocks {g_head_bank*}] -to [register_pins {u_issue.* g_head_bank*issue_field*} input]] \
   "refill return" [list -from [register_clocks {g_backlog_bank*capture_q* g_backlog_bank*return_slot* g_backlog_bank*kind_return_q*}] -to [register_pins {g_head_bank*field_q* u_slot_ctrl.*} input]] \
   "macro read" [list -from $macro_outputs] \
+  "clock gate enables" [list -to [get_pins -of_objects [get_cells -quiet -hierarchical *u_icg] -filter "name == ENA"]] \
   "macro write" [list -to $macro_inputs] \
   "ports in" [list -from $data_ports] \
   "ports out" [list -to $data_outputs] \
