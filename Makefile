@@ -526,12 +526,42 @@ grade-sources-selftest:
 	@grep -q 'evs_f_func.sdc differs  FAIL' $(GRADE_CHECK)/selftest/edited.log && echo "grade-sources-selftest: the edited budget is found"
 	@echo "grade-sources-selftest: PASS"
 
+# The grade's pin list, written from its final layout, must equal the
+# A-step's doc/pins.txt line for line, supply straps included.
+GRADE_PINS := build/flow_f/pins.txt
+PINS_REFERENCE ?= doc/pins.txt
+
+.PHONY: pins-f pins-f-selftest
+pins-f:
+	@$(MAKE) --no-print-directory GRADE=f final
+	@PIN_OUT=$(GRADE_PINS) PIN_THREADS=$(VIEW_THREADS) FLOW_IN=build/flow_f/final/evs.odb \
+	  $(LAYOUT_RUN) flow/pin_order.tcl > build/flow_f/pin_order.log 2>&1 || { tail -5 build/flow_f/pin_order.log; exit 1; }
+	@if cmp -s $(PINS_REFERENCE) $(GRADE_PINS); then \
+	  echo "pins-f: $$(grep -c '^[a-z]' $(GRADE_PINS)) lines equal to $(PINS_REFERENCE)  PASS"; \
+	else \
+	  diff $(PINS_REFERENCE) $(GRADE_PINS) | head -10; echo "pins-f: the grade's pins differ from $(PINS_REFERENCE)  FAIL"; exit 1; \
+	fi
+
+# The comparison must fail against a list with one pin moved by one track.
+pins-f-selftest:
+	@mkdir -p $(GRADE_CHECK)/pins
+	awk '$$3 == "clk" { $$6 = sprintf("%.3f", $$6 + 0.144) } { print }' doc/pins.txt > $(GRADE_CHECK)/pins/moved_clk.txt
+	! cmp -s doc/pins.txt $(GRADE_CHECK)/pins/moved_clk.txt
+	@if $(MAKE) --no-print-directory pins-f PINS_REFERENCE=$(GRADE_CHECK)/pins/moved_clk.txt > $(GRADE_CHECK)/pins/check.log 2>&1; then \
+	  echo "pins-f-selftest: the moved clk passed  FAIL"; exit 1; \
+	elif grep -q "differ from" $(GRADE_CHECK)/pins/check.log && grep -q " clk " $(GRADE_CHECK)/pins/check.log; then \
+	  echo "pins-f-selftest: PASS, the moved clk is found"; \
+	else \
+	  tail -10 $(GRADE_CHECK)/pins/check.log; echo "pins-f-selftest: the check failed for another reason  FAIL"; exit 1; \
+	fi
+
 signoff-f:
 	$(MAKE) --no-print-directory GRADE=f all
 	signoff run signoff/evs_f.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 checks-f:
 	$(MAKE) --no-print-directory GRADE=f checks
+	$(MAKE) --no-print-directory pins-f
 
 handoff-check-f:
 	$(MAKE) --no-print-directory GRADE=f handoff-check
