@@ -444,14 +444,16 @@ model:
 
 # Every result from the committed files, the sign-off command on the routed
 # layout, and the project's own checks with their self-tests.
-SIGNOFF_THREADS := 8
+SIGNOFF_THREADS := 5
 
-# The two steps' sign-off runs go side by side, each with its output held
-# until it ends; the B-step's starts once its metal change and views are built.
+# The three levels' sign-off runs go side by side, each with its output held
+# until it ends; the B-step's starts once its metal change and views are built,
+# the grade's once its own layout is.
 .PHONY: signoff signoff-a signoff-b
 signoff: all
-	$(MAKE) --no-print-directory -j 2 -O signoff-a signoff-b
+	$(MAKE) --no-print-directory -j 3 -O signoff-a signoff-b signoff-f
 	$(MAKE) --no-print-directory checks checks-selftest checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
+	$(MAKE) --no-print-directory grade-sources-check checks-f handoff-check-f
 
 signoff-a:
 	signoff run signoff/evs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
