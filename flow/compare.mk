@@ -1,5 +1,5 @@
 # Setup slack of a final layout in the flow's timing against its sign-off
-# run
+# run, and excerpts of a sign-off run's worst paths
 
 COMPARE_LEVEL ?= evs
 COMPARE_FLOW ?= build/flow
@@ -12,7 +12,7 @@ COMPARE_THREADS ?= 4
 # extraction puts on the cut layers of the LEF, where they are zero.
 COMPARE_VIAS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 
-.PHONY: flow-signoff-timing flow-signoff-timing-selftest
+.PHONY: flow-signoff-timing flow-signoff-timing-selftest signoff-paths signoff-paths-selftest
 
 flow-signoff-timing: $(COMPARE_OUT)/timing.rpt
 	cat $<
@@ -51,6 +51,19 @@ $(COMPARE_OUT)/timing.rpt: $(COMPARE_OUT)/flow/worst.tsv $(COMPARE_OUT)/same/wor
 	echo >> $@.new
 	python3 flow/compare_timing.py spef $(COMPARE_FLOW)/final/evs.spef $(COMPARE_SIGNOFF)/parasitics/SS.spef >> $@.new
 	mv $@.new $@
+
+# Worst setup and hold paths of a sign-off run
+
+SIGNOFF_PATHS_RUN ?= $(COMPARE_SIGNOFF)
+
+signoff-paths:
+	python3 flow/signoff_paths.py $(SIGNOFF_PATHS_RUN)
+
+# A run folder whose setup report stops inside its worst path must fail.
+signoff-paths-selftest:
+	@if python3 flow/signoff_paths.py tests/cases/signoff-paths/truncated; then \
+	  echo "signoff-paths-selftest: FAIL, the truncated report passed"; exit 1; \
+	else echo "signoff-paths-selftest: PASS, the truncated report is refused"; fi
 
 # The flow's session on a SPEF that lacks every tenth net must stop.
 flow-signoff-timing-selftest: $(COMPARE_OUT)/signoff_endpoints.txt
