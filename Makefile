@@ -557,6 +557,12 @@ pins-f-selftest:
 	  tail -10 $(GRADE_CHECK)/pins/check.log; echo "pins-f-selftest: the check failed for another reason  FAIL"; exit 1; \
 	fi
 
+# The grade's layout picture in doc/
+.PHONY: pictures-f
+pictures-f:
+	$(MAKE) --no-print-directory GRADE=f layout-images
+	cp build/flow_f/images/layout.png doc/layout_f.png
+
 signoff-f:
 	$(MAKE) --no-print-directory GRADE=f all
 	signoff run signoff/evs_f.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
