@@ -67,3 +67,28 @@ endef
 # Constraints that match nothing, as the timing engine reports them when it
 # reads an SDC
 CI_UNMATCHED_CONSTRAINT = \] .* not found\.$$| does nothing:
+
+# Sequential check of one RTL module against a changed copy
+
+# Both designs start from two clk cycles of reset, with every register free
+# to pair or not, so the check answers whether any input sequence after reset
+# tells them apart. The module's clock, reset and test enable are named in the
+# job, which fits evs_swap and the modules made like it.
+# arguments: --top MODULE -o FILE --findings FILE, then the RTL files
+EQUIV_MODULE_REFERENCE = $(SYNTH_TOOL) ref $(addprefix --lib ,$(EQUIV_LIBERTY)) --threads $(EQUIV_THREADS)
+
+# The checker takes word-level cells in the golden alone, so the changed
+# copy's reference is lowered to gate cells. The lowered shifts leave
+# undefined bits past their ends, which become 0 there and stay free in the
+# golden, so the check fails wherever such a bit could reach an output.
+# equiv_lower IN, OUT, TOP
+equiv_lower = yosys -q -p 'read_verilog -icells $(1); hierarchy -top $(3); techmap; setundef -zero; write_verilog -noexpr -noattr $(2)'
+
+# equiv_sequential_job FILE, TOP
+define equiv_sequential_job
+sed -e 's|@TOP@|$(2)|' \
+  -e 's|@LIBERTY@|$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBERTY)))|' \
+  -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+  -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+  tools/equiv/sequential.yaml > $(1)
+endef
