@@ -429,6 +429,115 @@ layout-checks-selftest: $(FLOW)/eco/evs.odb $(FLOW)/cts/evs.odb $(FLOW)/final/ev
 model:
 	$(MAKE) -C model
 
+# Mutant 29, outside CI
+
+# The sign-off's mutant 29 sets pending_q[5][15] at any swap commit of slot 5
+# while the merge stage names flow 485, valid or not. Two checks must tell it
+# from the RTL: a sequential equivalence check of evs_swap from reset, and a
+# stimulus at the block's pins run on both. With MUTANT29_PATCH empty the RTL
+# meets itself and both checks must fail, as mutant29-selftest shows.
+MUTANT29 ?= build/mutant29/proof
+MUTANT29_PATCH ?= tests/cases/mutant29/mutant29.patch
+MUTANT29_SWAP = $(MUTANT29)/rtl/evs_swap.sv
+MUTANT29_RTL = $(subst rtl/evs_swap.sv,$(MUTANT29_SWAP),$(RTL))
+SWAP_RTL := rtl/evs_pkg.sv rtl/evs_clock_gate.sv rtl/evs_rr_arbiter.sv rtl/evs_sram_tp.sv
+
+.PHONY: mutant29-proof mutant29-selftest mutant29-reach
+
+mutant29-proof:
+	rm -rf $(MUTANT29)
+	mkdir -p $(MUTANT29)/rtl $(MUTANT29)/equiv/in $(MUTANT29)/sim
+	$(if $(MUTANT29_PATCH),patch --quiet --no-backup-if-mismatch -r - -o - rtl/evs_swap.sv $(MUTANT29_PATCH) > $(MUTANT29_SWAP),cp rtl/evs_swap.sv $(MUTANT29_SWAP))
+
+# swap unit, both from reset
+	$(EQUIV_MODULE_REFERENCE) --top evs_swap -o $(MUTANT29)/equiv/in/ref.v --findings $(MUTANT29)/equiv/ref.findings \
+	  $(SWAP_RTL) rtl/evs_swap.sv > $(MUTANT29)/equiv/reference.log 2>&1 || { tail -5 $(MUTANT29)/equiv/reference.log; exit 1; }
+	$(EQUIV_MODULE_REFERENCE) --top evs_swap -o $(MUTANT29)/equiv/mutant_ref.v --findings $(MUTANT29)/equiv/mutant.findings \
+	  $(SWAP_RTL) $(MUTANT29_SWAP) > $(MUTANT29)/equiv/mutant_reference.log 2>&1 || { tail -5 $(MUTANT29)/equiv/mutant_reference.log; exit 1; }
+	$(call equiv_lower,$(MUTANT29)/equiv/mutant_ref.v,$(MUTANT29)/equiv/in/mutant.v,evs_swap) > $(MUTANT29)/equiv/lower.log 2>&1 \
+	  || { tail -5 $(MUTANT29)/equiv/lower.log; exit 1; }
+	@$(call equiv_sequential_job,$(MUTANT29)/equiv/job.yaml,evs_swap)
+	@$(call equiv_run,$(MUTANT29)/equiv); echo $$? > $(MUTANT29)/equiv/status
+
+# whole block at its pins
+	python3 checks/liberty_cells.py $(RTL) --liberty $(CHECKS_LIBERTY) --lef $(CHECKS_LEF) \
+	  --skip fakeram_256x64 fakeregfile_64x64 --out $(MUTANT29)/sim/cells.v > $(MUTANT29)/sim/cells.log 2>&1 \
+	  || { tail -5 $(MUTANT29)/sim/cells.log; exit 1; }
+	@for design in rtl mutant; do \
+	  if [ $$design = rtl ]; then files="$(RTL)"; else files="$(MUTANT29_RTL)"; fi; \
+	  $(SIM_FOUR_STATE) --top mutant29_tb $(MUTANT29)/sim/cells.v $$files $(MACRO_MODELS) tests/cases/mutant29/mutant29_tb.sv \
+	    > $(MUTANT29)/sim/$$design.log 2>&1; echo $$? > $(MUTANT29)/sim/$$design.status; \
+	  grep -E '^(cycle|send|STATUS|SWAPS|MISSES|END) ' $(MUTANT29)/sim/$$design.log > $(MUTANT29)/sim/$$design.txt; \
+	  echo "$$design: $$(grep -E '^(STATUS|SWAPS)' $(MUTANT29)/sim/$$design.txt | tr '\n' ' ')"; \
+	done
+
+# verdicts
+	@status=0; equiv=$$(cat $(MUTANT29)/equiv/status); \
+	if [ "$$equiv" = 1 ]; then \
+	  echo "mutant29-proof: swap unit from reset: a difference  PASS"; \
+	else \
+	  echo "mutant29-proof: swap unit from reset: exit $$equiv where a difference (1) was due  FAIL"; status=1; \
+	fi; \
+	ended=1; \
+	for design in rtl mutant; do \
+	  if [ "$$(cat $(MUTANT29)/sim/$$design.status)" != 0 ] || ! grep -q '^END ' $(MUTANT29)/sim/$$design.txt; then \
+	    tail -5 $(MUTANT29)/sim/$$design.log; echo "mutant29-proof: pins: the $$design run did not end  FAIL"; ended=0; status=1; \
+	  fi; \
+	done; \
+	if [ $$ended = 1 ]; then \
+	  first=$$(cmp $(MUTANT29)/sim/rtl.txt $(MUTANT29)/sim/mutant.txt | sed -n 's/.* line \([0-9]*\).*/\1/p'); \
+	  if [ -n "$$first" ]; then \
+	    echo "mutant29-proof: pins: rtl    $$(sed -n "$${first}p" $(MUTANT29)/sim/rtl.txt)"; \
+	    echo "mutant29-proof: pins: mutant $$(sed -n "$${first}p" $(MUTANT29)/sim/mutant.txt)"; \
+	    echo "mutant29-proof: pins: the runs part at line $$first  PASS"; \
+	  else \
+	    echo "mutant29-proof: pins: the two runs are equal  FAIL"; status=1; \
+	  fi; \
+	fi; \
+	exit $$status
+
+# The RTL in place of the mutant must fail both checks, each for its own
+# reason: the equivalence proved, and the two runs equal.
+mutant29-selftest:
+	@mkdir -p build/mutant29
+	@$(MAKE) --no-print-directory mutant29-proof MUTANT29=build/mutant29/selftest MUTANT29_PATCH= \
+	  > build/mutant29/selftest.log 2>&1; status=$$?; \
+	grep '^mutant29-proof' build/mutant29/selftest.log; \
+	if [ $$status -ne 0 ] && grep -q 'from reset: exit 0 where' build/mutant29/selftest.log \
+	    && grep -q 'pins: the two runs are equal  FAIL' build/mutant29/selftest.log; then \
+	  echo "mutant29-selftest: PASS, the RTL against itself fails both checks"; \
+	else \
+	  tail -20 build/mutant29/selftest.log; echo "mutant29-selftest: FAIL"; exit 1; \
+	fi
+
+# Each run of the locked bench on the RTL, with a watch of the swap commits at
+# which the mutant's change, in any pending bit or in pending_q[5][15], would
+# load another value. A run that fails or prints no watch fails.
+MUTANT29_REACH := build/mutant29/reach
+
+mutant29-reach:
+	rm -rf $(MUTANT29_REACH)
+	mkdir -p $(MUTANT29_REACH)
+	touch $(MUTANT29_REACH)/flows.txt
+	python3 checks/liberty_cells.py $(RTL) --liberty $(CHECKS_LIBERTY) --lef $(CHECKS_LEF) \
+	  --skip fakeram_256x64 fakeregfile_64x64 --out $(MUTANT29_REACH)/cells.v > $(MUTANT29_REACH)/cells.log 2>&1 \
+	  || { tail -5 $(MUTANT29_REACH)/cells.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(MUTANT29_REACH)/runs.txt
+	@status=0; run=0; \
+	while read -r arguments; do \
+	  run=$$((run + 1)); log=$(MUTANT29_REACH)/run$$run.log; \
+	  $(SIM_FOUR_STATE) --top evs_tb --top mutant29_watch $(MUTANT29_REACH)/cells.v $(RTL) $(MACRO_MODELS) tb/evs_tb.sv \
+	    tests/cases/mutant29/mutant29_watch.sv $$arguments > $$log 2>&1 < /dev/null; \
+	  if [ $$? -ne 0 ] || ! grep -q '^BENCH PASS' $$log || [ $$(grep -c '^WATCH ' $$log) -ne 5 ]; then \
+	    tail -5 $$log; echo "mutant29-reach: $$arguments did not run to its end  FAIL"; status=1; continue; \
+	  fi; \
+	  echo "mutant29-reach: $$arguments: $$(grep '^WATCH ' $$log | sed 's/^WATCH //' | paste -sd ',' | sed 's/,/, /g')"; \
+	  grep '^FLOWS' $$log | tr ' ' '\n' | grep -v FLOWS >> $(MUTANT29_REACH)/flows.txt; \
+	done < $(MUTANT29_REACH)/runs.txt; \
+	flows=$$(sort -nu $(MUTANT29_REACH)/flows.txt | grep -c .); \
+	echo "mutant29-reach: pending bits reached in all runs together: $$flows of 512, flow 485 $$(grep -qx 485 $(MUTANT29_REACH)/flows.txt && echo among them || echo not among them)"; \
+	exit $$status
+
 # Full sign-off
 
 # Every result from the committed files, the sign-off command on the routed
