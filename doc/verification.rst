@@ -169,12 +169,16 @@ release 1.1.
        and a scratch RTL with it held at 0 never ages a swap read and fails the DR-25
        case of the ``swap`` run (flow 40 not issued within 64 cycles)
    * - 29
-     - ``merge_accept`` stuck at 1 in the condition that sets a pending bit
-     - the bit's clock gate opens only at reset, at a swap commit of the slot and for
-       an accepted merge into the slot, and a merge never meets a commit of its own
-       slot (DR-40), so the condition is met only where ``merge_accept`` is 1. In
-       release 1.0, without the gate, the ``random`` run caught it. The locked bench
-       cannot take a new case, and the sign-off's proof did not decide it
+     - ``merge_accept`` stuck at 1 in the condition that sets the pending bit of
+       slot 5 and tag 15 (flow 485)
+     - not equivalent to the RTL. The merge stage's slot and tag load in every cycle,
+       valid or not, and follow the network port's head when no miss request is
+       made. At a swap commit of slot 5 the bit's gate is open, and the mutant marks
+       flow 485 waiting whenever the idle stage still names it. Slot 5 then takes
+       flow 485 back with nothing held and the waiting count reads 1023 (*Runs*,
+       record "Mutant 29 against the RTL"). No run of the locked bench meets that
+       case, and the bench takes no new one. In release 1.0, without the gate, the
+       ``random`` run caught it
    * - 106
      - an enqueue waits for the refill to return instead of for its read grant
      - visible only as a later issue of a stalled event, which the interface
@@ -316,4 +320,8 @@ latencies a refill can outlast the mask, and the pins cannot show whether a type
 waiting. Fairness is judged in one pile-up over all 32 slots on the network type. An
 aged swap read held back by a miss-path write, and a ``WAIT_LIMIT`` write with one
 byte strobe, are not reached. Equivalence covers functional mode only, with scan held
-off.
+off. The bench brings a flow into a slot while the idle merge stage names another
+flow of that slot that is not waiting in 196 of 3,030 swap commits over its twelve
+runs, which reach 56 of the 512 pending bits, and never with flow 485 in slot 5
+(``make mutant29-reach``). A change of that bit's load, such as mutant 29, goes
+unseen there although the bench checks the waiting count that it breaks.

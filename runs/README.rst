@@ -65,6 +65,10 @@ south edges (R-5). Runs 20, 21, 23 and 25 were stopped at the stage given. Run 2
 the A-step of release 1.1, and row 26b its B-step, the metal change with the spare
 flop choice of commit d91a366.
 
+The record `mutant29.rst`_ is of a check rather than a layout: it shows that the
+sign-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
+misses it.
+
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
 .. _place-supply.rst: place-supply.rst
@@ -75,3 +79,4 @@ flop choice of commit d91a366.
 .. _cts-hold-buffers.rst: cts-hold-buffers.rst
 .. _bstep-eco.rst: bstep-eco.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _mutant29.rst: mutant29.rst
