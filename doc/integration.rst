@@ -253,6 +253,78 @@ clusters, and its ECO lists every spare that it connects. The six flops join cha
 770 flops, which then hold 771 and invert their data, so the scan patterns of the two
 steps differ.
 
+900 MHz grade
+-------------
+
+The grade ``evs_f`` drops into the same place as the A-step. It has the same outline,
+the same signal pins in the same order and the same supply straps, so ``doc/pins.txt``
+serves both, and ``make pins-f`` fails on any difference between the grade's final
+layout and that list. Its function is the A-step's, without the B-step's changes.
+Only the clocks and the abutting edges' budgets change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - ports
+     - clock
+     - outside, max
+     - outside, min
+   * - ingress inputs (``<t>_in_valid``, ``<t>_in_flow``, ``<t>_in_field``)
+     - ``clk``, 1.111 ns
+     - 444 ps
+     - 0
+   * - ``<t>_in_ready`` and issue outputs
+     - ``clk``
+     - 498 ps
+     - 0
+   * - register port inputs and outputs
+     - ``ctl_clk``, 2.222 ns
+     - 1,250 ps
+     - 0
+   * - ``scan_in`` and ``scan_out`` in functional mode
+     - ``clk``
+     - 444 ps and 498 ps
+     - 0
+   * - every data and scan port in shift mode
+     - its clock, 10 ns
+     - 4,000 ps
+     - 0
+
+That leaves the grade 629 ps from an ingress pin to its register, 575 ps from a
+register's clock edge to an ingress or issue output, and 897 ps each way on the
+register port. The uncertainties, derates, loads and drivers are those of the A-step,
+and ``ctl_clk`` must again be divided from the source of ``clk`` with its rising
+edges on rising edges of ``clk``.
+
+Its trees, nominal at each corner (``make checks-f`` on run 28), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - slow corner
+     - fast corner
+   * - ``clk``
+     - 282 to 331 ps
+     - 183 to 211 ps
+   * - ``ctl_clk``
+     - 331 to 360 ps
+     - 180 to 193 ps
+
+``make views GRADE=f`` builds the grade's views in ``build/flow_f/views``, with the
+same files as the A-step's, and ``make handoff-check-f`` reads them back. On run 28
+every pin and supply strap agreed with the pin list, every abstract shape lay inside
+the outline, and the models' port figures were within 1.0 ps of the flat block's at
+the slow corner and 0.6 ps at the fast corner. The models' clock arrivals differ from
+the flat block's by the 5% derate, as for the A-step (``clk`` 282 to 331 ps in the slow
+model, 268 to 347 ps flat).
+
+The power budget of the grade is 62.0 mW in the workload, with the macro estimates
+scaled to 3.375 mW for each 256x64 macro and 2.25 mW for the two-port. Its static drop
+is held to 2% per rail with the same supply feed.
+
 Hand-off views
 --------------
 

@@ -1434,6 +1434,73 @@ that patched RTL. The B-step has a sign-off configuration of its own with the sa
 limits and a frozen table against the A-step database, and its layers below M1 must
 show an empty XOR against the A-step.
 
+900 MHz grade
+-------------
+
+The grade ``evs_f`` is the A-step's function one speed grade faster, for the same socket
+in the engine. It is built from the release 1.1 RTL without change, in the same outline
+(78.624 x 393.120 um) and with the same signal pins in the same order, so that a chip
+can take either block. The 800 MHz steps stay as released. The grade keeps the ECO
+hooks and spares, so that it can take the same metal-only B-step later.
+
+Its clocks are ``clk`` at 900 MHz (1.111 ns) at the slow corner, with 38 ps of setup and
+8 ps of hold uncertainty, and ``ctl_clk`` at 450 MHz, divided by two from ``clk``, with
+75 ps. Scan shift stays at 100 MHz. The abutting edges keep their share of the cycle
+(input 40%, output 44.8%), which gives 444 ps and 498 ps. The register port keeps its
+1.25 ns each way, because the wires to the distant fabric do not get faster. The
+functional SDC of the grade is written from the 800 MHz one by ``flow/grade.py``, which
+changes only the periods, the one-cycle reset bounds and the abutting edges' budgets,
+and ``make grade-sources-check`` compares the committed file with a fresh one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - path
+     - budget
+     - derivation
+   * - ``clk`` register to register
+     - 1,073 ps
+     - 1,111 - 38 setup uncertainty, hold uncertainty 8 ps
+   * - grant loop
+     - one cycle, wires under 41 um
+     - as at 800 MHz
+   * - head bank select
+     - one cycle, about 115 um round trip
+     - as at 800 MHz
+   * - refill return
+     - one cycle, up to 180 um
+     - as at 800 MHz
+   * - macro read
+     - 240 ps clock to output
+     - 218 x 1.10, captured beside the macro, which leaves about 830 ps
+   * - macro inputs
+     - 55 ps setup and hold at the pin
+     - 50 x 1.10
+   * - ingress input to skid register
+     - 629 ps
+     - 1,111 - 444 - 38
+   * - output register to issue or ready pin
+     - 575 ps, less the clock insertion delay
+     - 1,111 - 498 - 38
+   * - register port, each way
+     - 897 ps
+     - 2,222 - 1,250 - 75, registered on both sides
+   * - ``clk`` and ``ctl_clk`` crossings
+     - 1,036 ps
+     - 1,111 window - 75, no common-path credit
+   * - ``shift``
+     - 10 ns on both clocks
+     - 100 MHz
+
+The other targets are those of the A-step, with these changes. The macro estimates
+scale with the clock to 3.375 mW for each 256x64 macro and 2.25 mW for the two-port,
+both for the static drop and for power. Power in the workload must stay within 62.0 mW,
+the envelope of the release 1.1 target, and the layout may hold at most 60,000 placed
+cells. The ``clk`` tree may reach 380 ps of insertion at the slow corner, and its skew
+may be at most 55 ps, 5% of the period, in the grade's own checks. Before routing the
+placed design may miss by at most about 56 ps.
+
 Verification
 ------------
 

@@ -39,6 +39,8 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 25     global route  \-     \-   \-     \-        \-     \-         `release-1.1.rst`_
 26     final         +16.5  0    +10.6  0         0      9,331      `release-1.1.rst`_
 26b    metal ECO     +2.9   0    +10.6  0         0      9,331      `release-1.1.rst`_
+27f    final         +21.9  0    +5.5   0         0      9,465      `grade-closure.rst`_
+28f    final         +23.6  0    +11.2  0         0      9,492      `grade-closure.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
@@ -63,11 +65,15 @@ its area unchanged. Runs 19 to 26 recover power and area for release 1.1
 (50,529 cells), and from run 21 on the floorplan leaves out the rows on the north and
 south edges (R-5). Runs 20, 21, 23 and 25 were stopped at the stage given. Run 26 is
 the A-step of release 1.1, and row 26b its B-step, the metal change with the spare
-flop choice of commit d91a366.
+flop choice of commit d91a366. Rows 27f and 28f are the 900 MHz grade ``evs_f``
+(`grade-closure.rst`_), the release 1.1 RTL synthesized and laid out at 1.111 ns in
+build/flow_f, with the same floorplan and pins. Run 28f is the grade of release 1.2.
 
 The record `mutant29.rst`_ is of a check rather than a layout: it shows that the
 sign-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
-misses it.
+misses it. `flow-signoff-timing.rst`_ sets the flow's setup timing of runs 26 and 26b
+beside sign-off's, endpoint by endpoint, and `signoff-paths-1.1.rst`_ gives the worst
+setup and hold paths of release 1.1's sign-off runs.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -79,4 +85,7 @@ misses it.
 .. _cts-hold-buffers.rst: cts-hold-buffers.rst
 .. _bstep-eco.rst: bstep-eco.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _grade-closure.rst: grade-closure.rst
 .. _mutant29.rst: mutant29.rst
+.. _flow-signoff-timing.rst: flow-signoff-timing.rst
+.. _signoff-paths-1.1.rst: signoff-paths-1.1.rst
