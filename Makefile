@@ -7,7 +7,7 @@ FLOW := build/flow
 STAMPS := $(FLOW)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-LAYOUT_COMMON := flow/setup.tcl flow/config.mk tools/tools.mk $(SDC_FUNC) $(wildcard tools/hooks/*.tcl)
+LAYOUT_COMMON := flow/setup.tcl flow/kit.tcl flow/config.mk tools/tools.mk $(SDC_FUNC) $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth floorplan place images
 .DELETE_ON_ERROR:

@@ -11,7 +11,6 @@ set insertion_budget 625.0
 # release 1.0 tree reached 468 ps.
 set insertion_targets {clk,slow 380.0}
 
-set kit $::env(PLATFORM_DIR)
 set failed 0
 
 proc item {name passed figure} {
@@ -31,24 +30,11 @@ foreach name {CLOCK_DEF CLOCK_SPEF_SLOW CLOCK_SPEF_FAST} {
   }
 }
 
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit/lef/fakeram_256x64.lef
-read_lef $kit/lef/fakeregfile_64x64.lef
-
+source [file join [file dirname [info script]] .. flow kit.tcl]
+read_kit_lef
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
-  read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_64x64.lib
+  read_kit_liberty $tag $corner
 }
 
 read_def $::env(CLOCK_DEF)

@@ -41,7 +41,7 @@ $(BREAKDOWN_OUT)/registers.tsv: $(BREAKDOWN_FLOW)/final/evs.odb $(BREAKDOWN_FLOW
 	BREAKDOWN_OUT=$(@D) BREAKDOWN_SPEF=$(BREAKDOWN_FLOW)/final/evs.spef FLOW_IN=$< \
 	  $(LAYOUT_REPORT_RUN) flow/breakdown_clock.tcl > $(@D)/clock.log 2>&1 || { tail -5 $(@D)/clock.log; exit 1; }
 
-$(BREAKDOWN_OUT)/register_power.tsv: $(BREAKDOWN_FLOW)/final/evs.odb $(BREAKDOWN_SIGNOFF)/activity/activity.tcl flow/breakdown_power.tcl
+$(BREAKDOWN_OUT)/register_power.tsv: $(BREAKDOWN_FLOW)/final/evs.odb $(BREAKDOWN_SIGNOFF)/activity/activity.tcl flow/breakdown_power.tcl flow/kit.tcl
 	mkdir -p $(@D)
 	BREAKDOWN_OUT=$(@D) BREAKDOWN_SIGNOFF=$(BREAKDOWN_SIGNOFF) FLOW_IN=$< \
 	  $(LAYOUT_REPORT_RUN) flow/breakdown_power.tcl > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }

@@ -2,25 +2,11 @@
 # toggling, at the typical corner of the sign-off power figure
 
 set_thread_count $::env(BREAKDOWN_THREADS)
-set kit $::env(PLATFORM_DIR)
 set signoff $::env(BREAKDOWN_SIGNOFF)
 
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit/lef/fakeram_256x64.lef
-read_lef $kit/lef/fakeregfile_64x64.lef
-
-foreach vt {RVT LVT SLVT} {
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-read_liberty $kit/lib/NLDM/fakeram_256x64.lib
-read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lef
+read_kit_liberty TT
 
 read_db $::env(FLOW_IN)
 read_spef $signoff/parasitics/TT.spef

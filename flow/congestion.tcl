@@ -1,13 +1,8 @@
 # Congestion map of a placed layout, from its DEF: a fresh global route over
 # the flow's layers, drawn as a heat map
 
-set kit $::env(PLATFORM_DIR)
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit/lef/fakeram_256x64.lef
-read_lef $kit/lef/fakeregfile_64x64.lef
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lef
 read_def $::env(IMAGE_DEF)
 
 # The heat map takes its data only from a route made after the viewer has

@@ -1,8 +1,8 @@
 # Session set-up for every layout stage: kit views, corners, design, constraints
 
 set_thread_count 8
-set kit $::env(PLATFORM_DIR)
 set flow_dir [file dirname [info script]]
+source $flow_dir/kit.tcl
 
 proc flow_hook {name} {
   if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
@@ -12,28 +12,14 @@ proc flow_hook {name} {
 
 # Physical views
 
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit/lef/fakeram_256x64.lef
-read_lef $kit/lef/fakeregfile_64x64.lef
+read_kit_lef
 
 # Timing views
 
-# The macros have a typical view only, which serves both corners; the SDC
-# derates it by 10%.
+# The SDC derates the macros' typical view by 10% at both corners.
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
-  read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_64x64.lib
+  read_kit_liberty $tag $corner
 }
 
 # Design

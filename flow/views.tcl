@@ -4,29 +4,13 @@
 # fast model takes the slow clock-to-output times.
 
 set_thread_count $::env(VIEW_THREADS)
-set kit $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] kit.tcl]
 set corner $::env(VIEW_CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set out $::env(FLOW_OUT)
 
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit/lef/fakeram_256x64.lef
-read_lef $kit/lef/fakeregfile_64x64.lef
-
-foreach vt {RVT LVT SLVT} {
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-
-# The macros have a typical view only, which serves every corner.
-read_liberty $kit/lib/NLDM/fakeram_256x64.lib
-read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
+read_kit_lef
+read_kit_liberty $tag
 
 read_db $::env(FLOW_IN)
 
