@@ -491,3 +491,4 @@ $(BSTEP)/sources.stamp: $(RTL) $(wildcard tb/*.sv) $(wildcard eco/*.patch)
 
 include flow/bstep.mk
 include flow/breakdown.mk
+include flow/power_swap.mk
