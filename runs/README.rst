@@ -63,7 +63,8 @@ its area unchanged. Runs 19 to 26 recover power and area for release 1.1
 (50,529 cells), and from run 21 on the floorplan leaves out the rows on the north and
 south edges (R-5). Runs 20, 21, 23 and 25 were stopped at the stage given. Run 26 is
 the A-step of release 1.1, and row 26b its B-step, the metal change with the spare
-flop choice of commit d91a366.
+flop choice of commit d91a366. Run 26's power under the testbench's swap test, beside
+its workload, is in `power-swap.rst`_.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -75,3 +76,4 @@ flop choice of commit d91a366.
 .. _cts-hold-buffers.rst: cts-hold-buffers.rst
 .. _bstep-eco.rst: bstep-eco.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _power-swap.rst: power-swap.rst
