@@ -15,7 +15,7 @@ FLOW := build/flow$(if $(GRADE),_$(GRADE))
 STAMPS := $(FLOW)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-LAYOUT_COMMON := flow/setup.tcl flow/config.mk $(GRADE_CONFIG) tools/tools.mk $(SDC_FUNC) $(wildcard tools/hooks/*.tcl)
+LAYOUT_COMMON := flow/setup.tcl flow/kit.tcl flow/config.mk $(GRADE_CONFIG) tools/tools.mk $(SDC_FUNC) $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth floorplan place images
 .DELETE_ON_ERROR:
@@ -714,3 +714,4 @@ $(BSTEP)/sources.stamp: $(RTL) $(wildcard tb/*.sv) $(wildcard eco/*.patch)
 include flow/bstep.mk
 include flow/breakdown.mk
 include flow/compare.mk
+include flow/power_swap.mk

@@ -73,7 +73,8 @@ The record `mutant29.rst`_ is of a check rather than a layout: it shows that the
 sign-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
 misses it. `flow-signoff-timing.rst`_ sets the flow's setup timing of runs 26 and 26b
 beside sign-off's, endpoint by endpoint, and `signoff-paths-1.1.rst`_ gives the worst
-setup and hold paths of release 1.1's sign-off runs.
+setup and hold paths of release 1.1's sign-off runs. Run 26's power under the
+testbench's swap test, beside its workload, is in `power-swap.rst`_.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -89,3 +90,4 @@ setup and hold paths of release 1.1's sign-off runs.
 .. _mutant29.rst: mutant29.rst
 .. _flow-signoff-timing.rst: flow-signoff-timing.rst
 .. _signoff-paths-1.1.rst: signoff-paths-1.1.rst
+.. _power-swap.rst: power-swap.rst
