@@ -12,12 +12,12 @@ measured rates. DR-25 to DR-27 come from a second review of the plan after the f
 full layout, again by working cases through it. DR-28 to DR-34 come from a review of
 the B-step's section of the specification by a reviewer who saw only the requirements
 and that section. DR-35 and DR-36 were found by the bench cases that closed the
-last gaps of verification. DR-37 was found by the B-step's metal change. R-5 to R-8
-come from the review of release 1.0. DR-38 to DR-42 come from a review of the clock
-gates added after freeze for release 1.1, by a reviewer who had no part in them and
-was given the requirements, the specification and the change. They have one row for
-each group of gates, and a row of severity none states a case that was worked and
-held.
+last gaps of verification. DR-37 was found by the B-step's metal change. R-5 to R-8 come
+from the review of release 1.0, and R-9 to R-14 from the review of release 1.1. DR-38 to
+DR-42 come from a review of the clock gates added after freeze for release 1.1, by a
+reviewer who had no part in them and was given the requirements, the specification and
+the change. They have one row for each group of gates, and a row of severity none states
+a case that was worked and held.
 
 Severity is high when an event can be lost, duplicated or held without end, medium when
 a stated figure, target or rule is missed, and low when the fault costs area or effort
@@ -562,6 +562,68 @@ but no target is missed.
        out, over the rows' 30,866 um2, which is the outline less the two edge rows of
        R-5 (the whole outline in release 1.0).
      - README, table of targets; ``make checks`` (``utilization with spares``)
+   * - R-9
+     - The README names the tags ``v1.0`` and ``v1.1``, but the repository holds no tags,
+       so a reader cannot find the releases by those names.
+     - low
+     - The README names each release by its commit alone.
+     - README, section "Status"
+   * - R-10
+     - The A-step of release 1.1 gave up 60 ps of sign-off setup margin (+92.2 to
+       +32.0 ps), its B-step's flow reads +2.9 ps on its new paths, and the flow reads
+       15 to 23 ps below sign-off with no explanation on record.
+     - low
+     - The worst ten endpoints of runs 26 and 26b were timed again on the flow's SPEF
+       and on sign-off's, so that each gap splits into extraction and timer. At
+       register endpoints the flow reads 6.2 to 22.7 ps low (mean 15.7 ps), 13.6 ps of
+       it from its extraction, which carries 8.7% more capacitance. At output ports it
+       reads 37 to 60 ps low, because its timer counts the port budget from the
+       reference register's early clock arrival. The 900 MHz grade counts the register
+       figure as the known pessimism of its flow slack. ``evs`` and ``evs_b`` are
+       unchanged.
+     - *Runs*, record "Flow and sign-off setup timing of runs 26 and 26b"; ``make
+       flow-signoff-timing`` and its self-test
+   * - R-11
+     - Mutant 29 survives since the pending bits got their clock gate, and the README
+       calls the term that it changes redundant.
+     - low
+     - The term is not redundant. The merge stage's slot and tag registers load in
+       every cycle, valid or not, so at a swap commit the mutant can mark a flow
+       waiting that the idle stage still names. A sequential equivalence check of the
+       swap unit from reset finds the difference, and a pin-level stimulus shows it at
+       the register port (``STATUS`` reads 1,023 waiting flows against 0). The locked
+       testbench never meets the one pending bit that the mutant changes, which is
+       listed as its weakness. The mutant list and its threshold are unchanged.
+     - *Runs*, record "Mutant 29 against the RTL"; ``make mutant29-proof``,
+       ``make mutant29-selftest`` (the RTL against itself), ``make mutant29-reach``
+   * - R-12
+     - The run records give sign-off figures without any lines of the sign-off timing
+       reports behind them.
+     - low
+     - The worst setup path at the slow corner in ``func`` and the worst hold path at
+       the fast corner of each level's release sign-off are committed as short
+       excerpts, checked against the run's own figures.
+     - *Runs*, records "Sign-off paths of release 1.1" and "Sign-off paths of release
+       1.2"; ``make signoff-paths`` and its self-test
+   * - R-13
+     - The workload never swaps, so the power figure does not show the swap gates open.
+     - low
+     - ``make power-swap`` computes the project's own power figure, not a sign-off one,
+       in the window of the testbench's swap test that holds the most swap commits,
+       beside the workload computed the same way. On run 26 the swap test reads 39.2 mW
+       against 53.4 mW for the workload, and swap control rises from 0.51 to 0.78 mW.
+       The grade's figures are in the same record.
+     - *Runs*, record "Power of run 26 under the swap test"; ``make power-swap`` and
+       ``make power-swap-selftest``
+   * - R-14
+     - ``duplicates`` reports 54 pairs, up from 42, mostly the loading of the kit's
+       views copied into the breakdown scripts.
+     - low
+     - The kit's views are read by one sourced file, ``flow/kit.tcl``, in the layout
+       stages and in every script that copied them. The stages, views, pictures and
+       checks give byte-identical outputs on run 26's data.
+     - ``duplicates`` (45 pairs after the change); the A-step rebuilt in the clean
+       checkout of release 1.2 gives release 1.1's sign-off figures
 
 The review also recomputed these figures and found that they hold.
 
