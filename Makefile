@@ -562,7 +562,7 @@ SIGNOFF_THREADS := 5
 signoff: all
 	$(MAKE) --no-print-directory -j 3 -O signoff-a signoff-b signoff-f
 	$(MAKE) --no-print-directory checks checks-selftest checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
-	$(MAKE) --no-print-directory grade-sources-check checks-f handoff-check-f
+	$(MAKE) --no-print-directory grade-sources-check grade-sources-selftest checks-f pins-f-selftest handoff-check-f
 
 signoff-a:
 	signoff run signoff/evs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

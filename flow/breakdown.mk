@@ -6,6 +6,7 @@ BREAKDOWN_SIGNOFF ?= build/signoff/evs
 BREAKDOWN_OUT ?= build/breakdown
 BREAKDOWN_THREADS ?= 4
 BREAKDOWN_NAME ?= layout of $(BREAKDOWN_FLOW)
+BREAKDOWN_LIMITS ?= signoff/evs.limits.toml
 BREAKDOWN_STAGES := floorplan place cts grt route eco final
 
 include tools/reports.mk
@@ -50,12 +51,12 @@ $(BREAKDOWN_OUT)/register_power.tsv: $(BREAKDOWN_FLOW)/final/evs.odb $(BREAKDOWN
 
 $(BREAKDOWN_OUT)/breakdown.rpt: $(BREAKDOWN_OUT)/classes_final.tsv $(BREAKDOWN_OUT)/repair_nets.tsv \
     $(BREAKDOWN_OUT)/registers.tsv $(BREAKDOWN_OUT)/register_power.tsv $(BREAKDOWN_SIGNOFF)/power/instances.tsv \
-    flow/breakdown.py signoff/evs.limits.toml
+    flow/breakdown.py $(BREAKDOWN_LIMITS)
 	python3 flow/breakdown.py report --name '$(BREAKDOWN_NAME)' --flow $(BREAKDOWN_FLOW) --signoff $(BREAKDOWN_SIGNOFF) \
 	  --classes $(BREAKDOWN_OUT)/classes_final.tsv \
 	  --instances $(BREAKDOWN_SIGNOFF)/power/instances.tsv \
 	  --register-power $(BREAKDOWN_OUT)/register_power.tsv \
-	  --limits signoff/evs.limits.toml \
+	  --limits $(BREAKDOWN_LIMITS) \
 	  --activity $(BREAKDOWN_SIGNOFF)/activity/activity.tcl \
 	  --registers $(BREAKDOWN_OUT)/registers.tsv \
 	  --repair-nets $(BREAKDOWN_OUT)/repair_nets.tsv \

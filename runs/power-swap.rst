@@ -97,14 +97,40 @@ the workload window's SAIF with sign-off's activity file, 251,989 of the 253,893
 that both name had the same toggle count, and the rest differ both ways. We did not
 trace the difference further.
 
+The 900 MHz grade
+-----------------
+
+On run 28f, the grade of release 1.2, ``make power-swap POWER_LEVEL=evs_f`` runs the
+testbench at 1.111 ns and adds the grade's scaled macro estimates. Its swap window
+falls at 11.38 to 14.05 us, again 2,400 cycles with 205 swap commits, and every pin
+is annotated in both windows::
+
+  make power-swap POWER_LEVEL=evs_f POWER_NAME='run 28f (900 MHz grade)'
+
+==============================  ===========  ==================  =======
+run 28f, mW                     workload     swap test           change
+==============================  ===========  ==================  =======
+macros, Liberty views           14.463       4.778               -9.684
+macros, specification estimate  29.250       29.250              0
+clock tree and clock gates      5.288        4.809               -0.479
+registers                       6.225        4.581               -1.644
+combinational logic             5.421        1.033               -4.388
+total                           60.646       44.451              -16.196
+swap control, registers         0.533        0.779               +0.246
+swap control, clock gates       0.040        0.102               +0.062
+net time unknown (X)            0.84%        5.72%               \-
+==============================  ===========  ==================  =======
+
+The workload reads 0.20 mW above the grade's sign-off figure of 60.45 mW. The swap
+gates open cost swap control 0.31 mW, about 1.125 times run 26's 0.27 mW, as the
+clock would give. A run that swapped this often at the workload's rate would draw
+about 61.0 mW by the same sum as above, under the grade's envelope of 62.0 mW, and
+that sum is again an estimate.
+
 Not covered
 -----------
 
-- ``evs_f`` has no layout yet. ``make power-swap POWER_LEVEL=evs_f`` reads
-  ``build/flow_f/final`` and ``signoff/evs_f.limits.toml``, runs the testbench at the
-  layout's clock (the RTL windows were tried at 1.111 ns), and stops when that
-  folder is missing or its clock is not the level's. The B-step is not covered,
-  since it needs the patched testbench.
+- The B-step is not covered, since it needs the patched testbench.
 - The simulation has no cell delays, so glitch power is left out, as in sign-off.
 - The run has four states. Head-bank fields of slots that were never loaded after
   the test's resets hold X, and with the nets and cells that carry them they make up
