@@ -26,3 +26,11 @@ swap control meet the west ingress skids, and the strip of backlog registers
 along the macros' pin edge. The layout tool's own global route of the same
 placement ended without overflow, with no routing cell over 100% of what
 detailed routing can fill.
+
+.. image:: layout_f.png
+   :alt: routed layout of the 900 MHz grade evs_f
+
+The 900 MHz grade ``evs_f`` of release 1.2 (run 28f), drawn the same way by ``make
+pictures-f``. Its floorplan, macros, pins and supply grid are those of the A-step,
+and only its cells and wires differ.
+

@@ -241,6 +241,19 @@ The figures above are those of run 26, the A-step of release 1.1. The release ta
 of the clock check was seen to fail on the layout of release 1.0 (run 18), where it
 reads 468.2 ps against 380 ps and the check exits 1.
 
+The 900 MHz grade takes the same scripts with ``make checks-f``, on its own layout
+and with the clock budgets of its period: 55 ps of skew and 556 ps of insertion, and
+the same 380 ps target for ``clk`` at the slow corner. ``make pins-f`` writes the
+grade's pin list from its final layout and fails on any line that differs from
+``doc/pins.txt``, and ``make pins-f-selftest`` shows it failing on a list with ``clk``
+moved by one track. ``make grade-sources-check`` writes the grade's functional SDC and
+design description again from the 800 MHz ones and fails on any difference from the
+committed files, and ``make grade-sources-selftest`` shows it failing on a moved clock
+period and on a budget edited by hand. On run 28f every check passed: SLVT 1.9%,
+spares 0.65% and 0.50% with reach 19.0 and 19.5 um, chains of 770 to 771 flops
+shifted through, ``clk`` skew 48.4 ps and insertion 330.5 ps at the slow corner, no
+control output unknown after reset, and 483 pins and 78 straps equal to the list.
+
 B-step test plan
 ----------------
 
