@@ -67,7 +67,8 @@ south edges (R-5). Runs 20, 21, 23 and 25 were stopped at the stage given. Run 2
 the A-step of release 1.1, and row 26b its B-step, the metal change with the spare
 flop choice of commit d91a366. Rows 27f and 28f are the 900 MHz grade ``evs_f``
 (`grade-closure.rst`_), the release 1.1 RTL synthesized and laid out at 1.111 ns in
-build/flow_f, with the same floorplan and pins. Run 28f is the grade of release 1.2.
+build/flow_f, with the same floorplan and pins. Run 28f is the grade of release 1.2,
+and `breakdown-grade.rst`_ sets its power and buffers beside run 26's.
 
 The record `mutant29.rst`_ is of a check rather than a layout: it shows that the
 sign-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
@@ -87,6 +88,7 @@ testbench's swap test, beside its workload, is in `power-swap.rst`_.
 .. _bstep-eco.rst: bstep-eco.rst
 .. _release-1.1.rst: release-1.1.rst
 .. _grade-closure.rst: grade-closure.rst
+.. _breakdown-grade.rst: breakdown-grade.rst
 .. _mutant29.rst: mutant29.rst
 .. _flow-signoff-timing.rst: flow-signoff-timing.rst
 .. _signoff-paths-1.1.rst: signoff-paths-1.1.rst
