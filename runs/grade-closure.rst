@@ -2,35 +2,35 @@ Closure of the 900 MHz grade
 ============================
 
 The grade ``evs_f`` is the release 1.1 RTL at 1.111 ns in the same outline and pins
-(*eysturoy-evs specification*, section "900 MHz grade"). Run 27 is its first pass
-through release 1.1's flow, with only the functional SDC changed, and run 28 the
+(*eysturoy-evs specification*, section "900 MHz grade"). Run 27f is its first pass
+through release 1.1's flow, with only the functional SDC changed, and run 28f the
 closed layout. Both synthesize the RTL against the grade's SDC (50,714 cells, against
 50,529 at 1.25 ns), and both use the same floorplan and placement.
 
-Paths of run 27 by class
-------------------------
+Paths of run 27f by class
+-------------------------
 
 ``make path-classes`` reports the worst path of each class at the slow corner, with
 its logic depth, the summed half perimeter of its nets and its cells by threshold. At
 placement, with ideal clocks, every class meets the period, and the worst path is the
 32-bit event counter at +45.3 ps, well within the 5% (56 ps) allowed before routing.
 
-========================  ========  =====  =======  ============  ==========  ==========
-class                     place ps  depth  wire um  R / L / SL    tree ps     global ps
-========================  ========  =====  =======  ============  ==========  ==========
-grant loop                +51.3     22     164      3 / 18 / 1    +1.9        +22.9
-head bank select          +557.8    5      139      5 / 0 / 0     +524.8      +529.7
-refill return             +185.9    14     485      3 / 5 / 6     +132.2      +97.8
-macro read                +698.2    2      24       2 / 0 / 0     +675.5      +671.2
-clock gate enables        +156.9    14     185      7 / 2 / 5     -52.8       +60.1
-ports in                  +133.1    9      189      7 / 2 / 0     +6.0        +77.1
-ports out                 +329.6    2      49       2 / 0 / 0     +244.4      +218.7
-crossings, ctl_clk to clk +333.2    2      30       1 / 1 / 0     +287.5      +32.9
-counters                  +45.3     29     65       10 / 5 / 14   -18.5       +36.8
-swap control              +47.3     24     37       3 / 18 / 3    -28.3       +19.5
-========================  ========  =====  =======  ============  ==========  ==========
+==========================  ========  =====  =======  ============  ==========  ==========
+class                       place ps  depth  wire um  R / L / SL    tree ps     global ps
+==========================  ========  =====  =======  ============  ==========  ==========
+grant loop                  +51.3     22     164      3 / 18 / 1    +1.9        +22.9
+head bank select            +557.8    5      139      5 / 0 / 0     +524.8      +529.7
+refill return               +185.9    14     485      3 / 5 / 6     +132.2      +97.8
+macro read                  +698.2    2      24       2 / 0 / 0     +675.5      +671.2
+clock gate enables          +156.9    14     185      7 / 2 / 5     -52.8       +60.1
+ports in                    +133.1    9      189      7 / 2 / 0     +6.0        +77.1
+ports out                   +329.6    2      49       2 / 0 / 0     +244.4      +218.7
+crossings, ctl_clk to clk   +333.2    2      30       1 / 1 / 0     +287.5      +32.9
+counters                    +45.3     29     65       10 / 5 / 14   -18.5       +36.8
+swap control                +47.3     24     37       3 / 18 / 3    -28.3       +19.5
+==========================  ========  =====  =======  ============  ==========  ==========
 
-The tree column is the clock tree stage of run 27 after the tree and design repair and
+The tree column is the clock tree stage of run 27f after the tree and design repair and
 before its setup repair, and the global column is the globally routed stage after its
 repair. Depth, wire and threshold mix are those of the placed path. The crossing from
 ``clk`` to ``ctl_clk`` is a scan path into the reset synchronizer (+298.7 ps) and
@@ -73,44 +73,73 @@ Closure plan
   sign-off on the 800 MHz layouts (`flow-signoff-timing.rst`_), which we count as the
   known pessimism of the grade's flow slack.
 
-Run 28
-------
+Run 28f
+-------
 
 With ``repair_timing -sequence size,vt_swap,swap`` at the clock tree stage, the same
 eleven ends reach +21.3 ps with no new cell. The repair resized 4,962 cells, 3,722 of
 them by threshold, so the layout holds 1.9% SLVT cells against 28% allowed.
 
-===============================  ========  ========
-figure                           run 27    run 28
-===============================  ========  ========
-clock tree stage setup, ps       +33.1     +21.3
-setup repair buffers at the tree 1,291     0
-global route setup, ps           +18.1     +21.9
-global route hold, ps            +9.4      +9.5
-final setup, slow, ps            +21.9     +23.6
-final hold, fast, ps             +5.5      +11.2
-placed cells                     59,941    58,773
-SLVT share                       2.6%      1.9%
-===============================  ========  ========
+==================================  ========  ========
+figure                              run 27f   run 28f
+==================================  ========  ========
+clock tree stage setup, ps          +33.1     +21.3
+setup repair buffers at the tree    1,291     0
+global route setup, ps              +18.1     +21.9
+global route hold, ps               +9.4      +9.5
+final setup, slow, ps               +21.9     +23.6
+final hold, fast, ps                +5.5      +11.2
+placed cells                        59,941    58,773
+SLVT share                          2.6%      1.9%
+==================================  ========  ========
 
-The paths of run 28 on its extracted parasitics:
+The paths of run 28f on its extracted parasitics:
 
-========================  ========  =====  =======  ============
-class                     final ps  depth  wire um  R / L / SL
-========================  ========  =====  =======  ============
-grant loop                +30.3     23     193      4 / 10 / 9
-head bank select          +517.5    5      114      5 / 0 / 0
-refill return             +66.9     16     565      5 / 8 / 3
-macro read                +674.4    2      24       2 / 0 / 0
-clock gate enables        +57.2     6      196      3 / 1 / 2
-ports in                  +57.2     6      196      3 / 1 / 2
-ports out                 +253.0    2      48       2 / 0 / 0
-crossings, ctl_clk to clk +27.4     3      31       3 / 0 / 0
-counters                  +126.0    25     62       3 / 5 / 17
-swap control              +23.6     24     226      3 / 3 / 18
-========================  ========  =====  =======  ============
+==========================  ========  =====  =======  ============
+class                       final ps  depth  wire um  R / L / SL
+==========================  ========  =====  =======  ============
+grant loop                  +30.3     23     193      4 / 10 / 9
+head bank select            +517.5    5      114      5 / 0 / 0
+refill return               +66.9     16     565      5 / 8 / 3
+macro read                  +674.4    2      24       2 / 0 / 0
+clock gate enables          +57.2     6      196      3 / 1 / 2
+ports in                    +57.2     6      196      3 / 1 / 2
+ports out                   +253.0    2      48       2 / 0 / 0
+crossings, ctl_clk to clk   +27.4     3      31       3 / 0 / 0
+counters                    +126.0    25     62       3 / 5 / 17
+swap control                +23.6     24     226      3 / 3 / 18
+==========================  ========  =====  =======  ============
+
+Sign-off of run 28f
+-------------------
+
+A full sign-off run of the working checkout on run 28f's layout passed every check
+but DRC and LVS, which found no GDS: the run started before the GDS was merged. A run
+of those two alone on the merged GDS passed. From its reports:
+
+====================================  ==============  =========================
+figure                                run 28f         target
+====================================  ==============  =========================
+setup, ``func``, SS                   +35.2 ps        at least 0
+hold, ``func``, FF                    +9.8 ps         at least 0
+setup, ``shift``, SS                  +4.73 ns        at least 0
+hold, ``shift``, FF                   +12.8 ps        at least 0
+power in the workload                 60.45 mW        at most 62.0 mW
+static drop, VDD and VSS              0.91%, 0.84%    at most 2% each
+placed cells                          58,773          at most 60,000
+====================================  ==============  =========================
+
+The worst setup path is the swap candidate arbiter's (``u_slot_ctrl.countdown_q[4]``
+to ``u_swap.u_candidate_arbiter.above_q[31]``), which the flow read at +23.6 ps, so
+sign-off reads 11.6 ps better, inside the 6.2 to 22.7 ps measured on the 800 MHz
+layouts. The grade's own checks (``make checks-f``, ``make pins-f``) and the
+read-back of its views passed on the same layout.
 
 Not tried: placing slot control and the arbiters against the head banks, useful skew
-and other repair margins, since no path of run 28 needed them.
+and other repair margins, since no path of run 28f needed them. The hold cost of the
+faster cells is in `breakdown-grade.rst`_: the grade carries 2,924 hold buffers
+against release 1.1's 2,423, about as many in run 27f as in run 28f.
+
+.. _breakdown-grade.rst: breakdown-grade.rst
 
 .. _flow-signoff-timing.rst: flow-signoff-timing.rst
