@@ -113,9 +113,9 @@ swap control                +23.6     24     226      3 / 3 / 18
 Sign-off of run 28f
 -------------------
 
-A full sign-off run of the working checkout on run 28f's layout passed each of the
-21 checks that it finished but DRC and LVS, which found no GDS, since the run started
-before the GDS was merged. A run of those two alone on the merged GDS passed. The run
+A full sign-off run of the working checkout on run 28f's layout passed 21 checks.
+DRC and LVS stopped with an error, since the run started before the GDS was merged
+and found none. A run of those two alone on the merged GDS passed. The run
 was stopped after 67 minutes, to free memory for the clean checkout's sign-off of all
 three levels, with ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``goals``
 unfinished, so those checks come from the clean checkout's run alone. From its
