@@ -8,7 +8,8 @@ event of each type. Two events sent in one cycle always belong to different flow
 a flow waits while one of its events is still inside the processors, whose fixed
 latency is set per type in a register. The block is hardened as a single flat block in
 ASAP7 at 800 MHz, with about 50,000 placed cells and nine SRAM macros. A metal-only
-B-step with two changes follows it.
+B-step with two changes follows it, and a 900 MHz grade of the same RTL fits the same
+outline and pins (section "900 MHz grade").
 
 What is seen at the pins and through the register port is specified in *Interface of
 eysturoy-evs*. This document describes how the block is built and derives its sizes,
