@@ -553,14 +553,15 @@ mutant29-reach:
 
 # Every result from the committed files, the sign-off command on the routed
 # layout, and the project's own checks with their self-tests.
-SIGNOFF_THREADS := 5
+SIGNOFF_THREADS := 6
 
-# The three levels' sign-off runs go side by side, each with its output held
-# until it ends; the B-step's starts once its metal change and views are built,
-# the grade's once its own layout is.
+# Two of the three levels' sign-off runs go side by side, each with its output
+# held until it ends; the B-step's starts once its metal change and views are
+# built, the grade's once its own layout is. With all three side by side the
+# machine ran out of its 47 GB, and a routing check of evs was killed.
 .PHONY: signoff signoff-a signoff-b
 signoff: all
-	$(MAKE) --no-print-directory -j 3 -O signoff-a signoff-b signoff-f
+	$(MAKE) --no-print-directory -j 2 -O signoff-a signoff-b signoff-f
 	$(MAKE) --no-print-directory checks checks-selftest checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
 	$(MAKE) --no-print-directory grade-sources-check grade-sources-selftest checks-f pins-f-selftest handoff-check-f
 
