@@ -44,3 +44,24 @@ evs_b,setup_slack_ns,0.025699
 evs_b,synth_cells,50543
 evs_b,timed_endpoints,51720
 evs_b,wire_length_um,509623
+evs_f,bench_cycles,3452
+evs_f,bench_fill_issue_cycles,17
+evs_f,bench_idle_issue_cycles,5
+evs_f,bench_miss_rate,0.64
+evs_f,bench_peak_issues,4
+evs_f,bench_sustained_rate,3.56
+evs_f,bench_workload_end_ns,3651
+evs_f,bench_workload_start_ns,985
+evs_f,cell_area_um2,9492.25
+evs_f,core_area_um2,30866.2
+evs_f,die_area_um2,30908.7
+evs_f,excepted_endpoints,8
+evs_f,exceptions,10
+evs_f,hold_slack_ns,0.00975
+evs_f,max_delays_ns,13.333
+evs_f,period_ns,1.111
+evs_f,power_mw,60.4506
+evs_f,setup_slack_ns,0.035192
+evs_f,synth_cells,50714
+evs_f,timed_endpoints,51696
+evs_f,wire_length_um,526658
