@@ -70,12 +70,14 @@ flop choice of commit d91a366. Rows 27f and 28f are the 900 MHz grade ``evs_f``
 build/flow_f, with the same floorplan and pins. Run 28f is the grade of release 1.2,
 and `breakdown-grade.rst`_ sets its power and buffers beside run 26's.
 
-The record `mutant29.rst`_ is of a check rather than a layout: it shows that the
-sign-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
+The record `mutant29.rst`_ is of a check rather than a layout: it shows that the sign-
+off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
 misses it. `flow-signoff-timing.rst`_ sets the flow's setup timing of runs 26 and 26b
 beside sign-off's, endpoint by endpoint, and `signoff-paths-1.1.rst`_ gives the worst
-setup and hold paths of release 1.1's sign-off runs. Run 26's power under the
-testbench's swap test, beside its workload, is in `power-swap.rst`_.
+setup and hold paths of release 1.1's sign-off runs, and `signoff-paths-1.2.rst`_
+those of release 1.2. `release-1.2.rst`_ records the sign-off and release runs of
+release 1.2. Run 26's power under the testbench's swap test, beside its workload, is
+in `power-swap.rst`_.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -92,4 +94,6 @@ testbench's swap test, beside its workload, is in `power-swap.rst`_.
 .. _mutant29.rst: mutant29.rst
 .. _flow-signoff-timing.rst: flow-signoff-timing.rst
 .. _signoff-paths-1.1.rst: signoff-paths-1.1.rst
+.. _signoff-paths-1.2.rst: signoff-paths-1.2.rst
+.. _release-1.2.rst: release-1.2.rst
 .. _power-swap.rst: power-swap.rst
