@@ -70,8 +70,8 @@ flop choice of commit d91a366. Rows 27f and 28f are the 900 MHz grade ``evs_f``
 build/flow_f, with the same floorplan and pins. Run 28f is the grade of release 1.2,
 and `breakdown-grade.rst`_ sets its power and buffers beside run 26's.
 
-The record `mutant29.rst`_ is of a check rather than a layout: it shows that the sign-
-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
+The record `mutant29.rst`_ is of a check rather than a layout: it shows that the
+sign-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
 misses it. `flow-signoff-timing.rst`_ sets the flow's setup timing of runs 26 and 26b
 beside sign-off's, endpoint by endpoint, and `signoff-paths-1.1.rst`_ gives the worst
 setup and hold paths of release 1.1's sign-off runs, and `signoff-paths-1.2.rst`_
