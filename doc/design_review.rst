@@ -603,8 +603,8 @@ but no target is missed.
      - The worst setup path at the slow corner in ``func`` and the worst hold path at
        the fast corner of each level's release sign-off are committed as short
        excerpts, checked against the run's own figures.
-     - *Runs*, records "Sign-off paths of release 1.1" and "Sign-off paths of release
-       1.2"; ``make signoff-paths`` and its self-test
+     - *Runs*, records "Worst sign-off paths of release 1.1" and "Worst sign-off paths
+       of release 1.2"; ``make signoff-paths`` and its self-test
    * - R-13
      - The workload never swaps, so the power figure does not show the swap gates open.
      - low
