@@ -4,7 +4,9 @@ include tools/tools.mk
 include flow/config.mk
 
 # GRADE=f builds the 900 MHz grade evs_f from the same RTL in build/flow_f,
-# with the settings of flow/config_f.mk over the common ones.
+# with the settings of flow/config_f.mk over the common ones. GRADE=w builds
+# the 2:1 derivative evs_w in build/flow_w from the A-step's netlist, with
+# those of flow/config_w.mk.
 GRADE ?=
 GRADE_CONFIG := $(if $(GRADE),flow/config_$(GRADE).mk)
 ifneq ($(GRADE),)
@@ -45,6 +47,22 @@ FORCE:
 
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(GRADE_CONFIG) flow/count_cells.py
 
+ifeq ($(GRADE),w)
+
+# The derivative lays out the A-step's synthesized netlist: the A-step's
+# synthesis is brought up to date and its folder copied.
+$(STAMPS)/synth.sum: FORCE
+	@$(MAKE) --no-print-directory GRADE= synth
+	$(call stamp,build/flow/synth/evs.v,A-step netlist)
+
+$(FLOW)/synth/evs.v: $(STAMPS)/synth.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r build/flow/synth/. $(@D)/
+	cat $(@D)/counts.rpt
+
+else
+
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL))
 
@@ -54,6 +72,8 @@ $(FLOW)/synth/evs.v: $(STAMPS)/synth.sum
 	$(SYNTH_RUN) $(@D) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	python3 flow/count_cells.py $@ > $(@D)/counts.rpt
 	cat $(@D)/counts.rpt
+
+endif
 
 # Layout stages
 
@@ -716,3 +736,4 @@ include flow/bstep.mk
 include flow/breakdown.mk
 include flow/compare.mk
 include flow/power_swap.mk
+include flow/derivative.mk

@@ -1,5 +1,5 @@
-# Clock tree structure for the 5:1 strip, with both clocks entering at the
-# south edge
+# Clock tree structure, with both clocks entering at the south edge of the
+# 5:1 strip or the west edge of the 2:1 outline
 
 # clk
 
@@ -10,7 +10,8 @@
 # repeaters on that way, and the count stepped with the placement (run 18 had
 # one level more than run 17). A leaf cluster spans at most 20 um, about a
 # quarter of the logic's width, so that no leaf wire crosses the central band.
-set spine_step [expr {round($core_height / 4.0)}]
+# In the 2:1 outline the spine runs along the width.
+set spine_step [expr {round(max($core_height, $core_width) / 4.0)}]
 
 # The tree is built of BUFx8 and larger. With BUFx4 in the list the builder
 # drove 80 um spine segments with it at 50 ps a stage, and its leaves took
@@ -45,9 +46,17 @@ proc mean_latency {clock} {
 estimate_parasitics -placement
 set clk_latency [mean_latency clk]
 set ctl_latency [mean_latency ctl_clk]
+# The chain starts 1 um inside the pin's edge and goes inward.
 set ctl_pin_box [[lindex [[$block findBTerm ctl_clk] getBPins] 0] getBBox]
-set chain_x [expr {([$ctl_pin_box xMin] + [$ctl_pin_box xMax]) / 2.0 / $dbu}]
-set chain_y 1.0
+if {[$ctl_pin_box xMin] == [[$block getDieArea] xMin]} {
+  set chain_x 1.0
+  set chain_y [expr {([$ctl_pin_box yMin] + [$ctl_pin_box yMax]) / 2.0 / $dbu}]
+  set inward {0.54 0.0}
+} else {
+  set chain_x [expr {([$ctl_pin_box xMin] + [$ctl_pin_box xMax]) / 2.0 / $dbu}]
+  set chain_y 1.0
+  set inward {0.0 0.54}
+}
 set chain 0
 set step 0.0
 while {$clk_latency - $ctl_latency > $step / 2.0 && $chain < 24} {
@@ -55,7 +64,8 @@ while {$clk_latency - $ctl_latency > $step / 2.0 && $chain < 24} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net ctl_clk -location [list $chain_x $chain_y] \
     -buffer_name ctl_clk_match_$chain -net_name ctl_clk_match_$chain
   incr chain
-  set chain_y [expr {$chain_y + 0.54}]
+  set chain_x [expr {$chain_x + [lindex $inward 0]}]
+  set chain_y [expr {$chain_y + [lindex $inward 1]}]
   estimate_parasitics -placement
   set ctl_latency [mean_latency ctl_clk]
   set step [expr {$ctl_latency - $before}]

@@ -11,6 +11,10 @@ export CORE_ASPECT = 5
 # outline frozen at RTL freeze (um)
 export CORE_WIDTH = 78.624
 export CORE_HEIGHT = 393.120
+
+# macros in one column flush with the west edge, pins from the frozen list
+export MACRO_ARRANGEMENT = west_column
+export PIN_LIST = doc/pins.txt
 export SPARE_SHARE = 2
 
 # placement

@@ -6,6 +6,7 @@ source [file join $flow_dir modes.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
 
 # Clock wires
 

@@ -68,7 +68,9 @@ set top_name [lindex $straps 0 2]
 
 # West and east count from the south end, south and north from the west end.
 set file [open $::env(PIN_OUT) w]
-puts $file "# Pins of evs, generated from the final layout by flow/pin_order.tcl (make pins)"
+set level [expr {[info exists ::env(PIN_LEVEL)] ? $::env(PIN_LEVEL) : "evs"}]
+set target [expr {[info exists ::env(PIN_TARGET)] ? $::env(PIN_TARGET) : "make pins"}]
+puts $file "# Pins of $level, generated from the final layout by flow/pin_order.tcl ($target)"
 puts $file "#"
 puts $file "# Signal pins: edge, order along the edge (west and east counted from the south"
 puts $file "# end, south and north from the west end), name, direction, layer, and the"

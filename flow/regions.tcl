@@ -37,19 +37,31 @@ proc region_fill {group prefix} {
 
 # The macro's address, data and capture registers (about 125 flops of 1.35 um)
 # go in a 2.7 um strip along its pin edge, the height of the macro: one or two
-# flops a row, within 4 um of the pins.
+# flops a row, within 4 um of the pins. The pin edge is the side on which the
+# macro's signal pins lie, as placed.
 set backlog_width 2.7
-set column_edge 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set box [$inst getBBox]
-  set column_edge [expr {max($column_edge, double([$box xMax]) / $dbu)}]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  set box [$inst getBBox]
+  set pin_x 0.0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set pin_x [expr {$pin_x + $x}]
+      incr pin_count
+    }
+  }
+  if {!$pin_count} {
+    error "region: no signal pin on [$inst getName]"
+  }
   set prefix [string range [$inst getName] 0 [string first .u_backlog [$inst getName]]]
-  set x1 [expr {$column_edge + 1.0}]
+  if {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2.0} {
+    set x1 [expr {double([$box xMax]) / $dbu + 1.0}]
+  } else {
+    set x1 [expr {double([$box xMin]) / $dbu - 1.0 - $backlog_width}]
+  }
   set y1 [expr {double([$box yMin]) / $dbu}]
   set y2 [expr {double([$box yMax]) / $dbu}]
   set group [region_create "backlog_[llength [$block getRegions]]" [list $x1 $y1 [expr {$x1 + $backlog_width}] $y2]]

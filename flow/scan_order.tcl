@@ -4,9 +4,10 @@
 # A hop from a flop on one leaf buffer to a flop on another carries the skew
 # between the two leaves, and at the fast corner most such hops needed a hold
 # buffer, where a hop under one leaf needs none. The chains keep their pins
-# and lengths: the clk flops are cut into lanes west to east by the position
-# of their leaf, and each lane goes north along its western leaves and back
-# south along its eastern ones. The ctl_clk tails and the lockup latches stay.
+# and lengths: the clk flops are cut into lanes along the scan pins' edge by
+# the position of their leaf, and each lane goes away from that edge along
+# one half of its leaves and back along the other. The ctl_clk tails and the
+# lockup latches stay.
 
 set block [ord::get_db_block]
 set chain_count 16
@@ -112,9 +113,21 @@ proc leaf_key {inst index} {
   lindex [dict get $::centers [[[$inst findITerm CLK] getNet] getName]] $index
 }
 
-# Flops sorted by their leaf's x, then by leaf, then by their own y
+# Lanes are cut along the edge of the scan pins: west to east with the pins
+# on the south edge, south to north with them on the west edge.
+set scan_pin_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set die [$block getDieArea]
+if {[$scan_pin_box yMin] == [$die yMin] || [$scan_pin_box yMax] == [$die yMax]} {
+  set cut_axis 0
+} else {
+  set cut_axis 1
+}
+set along_axis [expr {1 - $cut_axis}]
+
+# Flops sorted by their leaf's place along the pin edge, then by leaf, then
+# by their own place away from it
 set keyed [lmap inst $clk_flops {
-  list [leaf_key $inst 0] [[[$inst findITerm CLK] getNet] getName] [lindex [$inst getLocation] 1] $inst
+  list [leaf_key $inst $cut_axis] [[[$inst findITerm CLK] getNet] getName] [lindex [$inst getLocation] $along_axis] $inst
 }]
 set sorted [lmap item [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] { lindex $item 3 }]
 
@@ -130,26 +143,26 @@ foreach share $shares {
   foreach inst $lane {
     dict lappend lane_leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set xs [lsort -real [lmap leaf [dict keys $lane_leaves] { lindex [dict get $centers $leaf] 0 }]]
+  set xs [lsort -real [lmap leaf [dict keys $lane_leaves] { lindex [dict get $centers $leaf] $cut_axis }]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set up {}
   set down {}
   dict for {leaf members} $lane_leaves {
-    lassign [dict get $centers $leaf] x y
-    if {$x < $middle} {
-      lappend up [list $y $members]
+    set center [dict get $centers $leaf]
+    if {[lindex $center $cut_axis] < $middle} {
+      lappend up [list [lindex $center $along_axis] $members]
     } else {
-      lappend down [list $y $members]
+      lappend down [list [lindex $center $along_axis] $members]
     }
   }
   set order {}
   foreach item [lsort -real -index 0 $up] {
     set members [lindex $item 1]
-    lappend order {*}[lmap pair [lsort -integer -index 0 [lmap inst $members { list [lindex [$inst getLocation] 1] $inst }]] { lindex $pair 1 }]
+    lappend order {*}[lmap pair [lsort -integer -index 0 [lmap inst $members { list [lindex [$inst getLocation] $along_axis] $inst }]] { lindex $pair 1 }]
   }
   foreach item [lsort -real -decreasing -index 0 $down] {
     set members [lindex $item 1]
-    lappend order {*}[lmap pair [lsort -integer -decreasing -index 0 [lmap inst $members { list [lindex [$inst getLocation] 1] $inst }]] { lindex $pair 1 }]
+    lappend order {*}[lmap pair [lsort -integer -decreasing -index 0 [lmap inst $members { list [lindex [$inst getLocation] $along_axis] $inst }]] { lindex $pair 1 }]
   }
   lappend lanes $order
 }

@@ -95,23 +95,35 @@ foreach length $lengths {
   set clk_left [expr {$clk_left - $clk_share}]
 }
 
-# Cut flops, sorted west to east, into lanes of the given sizes; each lane
-# goes north along its west half and back south along its east half.
+# Cut flops, sorted along the edge of the scan pins, into lanes of the given
+# sizes; each lane goes away from that edge along its first half and back
+# along its second. With the pins on the south edge, lanes are cut west to
+# east and go north, with them on the west edge, south to north and go east.
 proc by_place {flops index {order -increasing}} {
   set keyed [lmap inst $flops { list {*}[$inst getLocation] $inst }]
   lmap item [lsort -integer -index $index $order $keyed] { lindex $item 2 }
 }
 
+set scan_pin_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set die [$block getDieArea]
+if {[$scan_pin_box yMin] == [$die yMin] || [$scan_pin_box yMax] == [$die yMax]} {
+  set cut_axis 0
+} else {
+  set cut_axis 1
+}
+set along_axis [expr {1 - $cut_axis}]
+
 proc lanes {flops shares} {
-  set sorted [by_place $flops 0]
+  global cut_axis along_axis
+  set sorted [by_place $flops $cut_axis]
   set lanes {}
   set start 0
   foreach share $shares {
-    set lane [by_place [lrange $sorted $start [expr {$start + $share - 1}]] 0]
+    set lane [by_place [lrange $sorted $start [expr {$start + $share - 1}]] $cut_axis]
     incr start $share
     set half [expr {($share + 1) / 2}]
-    set up [by_place [lrange $lane 0 [expr {$half - 1}]] 1]
-    set down [by_place [lrange $lane $half end] 1 -decreasing]
+    set up [by_place [lrange $lane 0 [expr {$half - 1}]] $along_axis]
+    set down [by_place [lrange $lane $half end] $along_axis -decreasing]
     lappend lanes [concat $up $down]
   }
   return $lanes
@@ -119,8 +131,8 @@ proc lanes {flops shares} {
 set clk_lanes [lanes $clk_flops $clk_shares]
 set ctl_lanes [lanes $ctl_flops $ctl_shares]
 
-# The floorplan puts the pin pairs west to east in chain order, so lane i
-# starts and ends at its own pins.
+# The floorplan puts the pin pairs in chain order along their edge, so lane i
+# starts and ends near its own pins.
 
 # Stitching
 

@@ -7,13 +7,6 @@ set core [$block getCoreArea]
 set core_width [expr {double([$core xMax]) / $dbu}]
 set core_height [expr {double([$core yMax]) / $dbu}]
 
-set column_edge 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set column_edge [expr {max($column_edge, double([[$inst getBBox] xMax]) / $dbu)}]
-  }
-}
-
 # Cluster content: gates for a few terms of new logic, including a flag whose
 # set wins over its clear, and two flops.
 set spare_gates {
@@ -25,27 +18,110 @@ set spare_flops {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
 
 # Cluster sites
 
-# Beside the macro column the clusters stand every 12 um in y, just east of
-# the column's keep-out, so that points over the macros at the west edge are
-# within 20 um (18.6 um across and 6 um along, with room for legalization).
-# Two more columns, at half and five sixths of the logic's width, with rows
-# every 28 um, keep every other point within about 19 um, the east edge too.
-set sites {}
-set near_x [expr {$column_edge + 1.0}]
-set near_count [expr {int(ceil($core_height / 12.0))}]
-set near_start [expr {($core_height - 12.0 * ($near_count - 1)) / 2.0}]
-for {set i 0} {$i < $near_count} {incr i} {
-  lappend sites [list $near_x [expr {$near_start + 12.0 * $i}]]
-}
-set logic_width [expr {$core_width - $near_x}]
-set grid_count [expr {int(ceil($core_height / 28.0))}]
-set grid_start [expr {($core_height - 28.0 * ($grid_count - 1)) / 2.0}]
-foreach fraction {0.5 0.84} {
-  set x [expr {$near_x + $fraction * $logic_width}]
-  for {set i 0} {$i < $grid_count} {incr i} {
-    lappend sites [list $x [expr {$grid_start + 28.0 * $i}]]
+# West column: beside the macro column the clusters stand every 12 um in y,
+# just east of the column's keep-out, so that points over the macros at the
+# west edge are within 20 um (18.6 um across and 6 um along, with room for
+# legalization). Two more columns, at half and five sixths of the logic's
+# width, with rows every 28 um, keep every other point within about 19 um, the
+# east edge too.
+proc sites_west_column {core_width core_height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set column_edge 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set column_edge [expr {max($column_edge, double([[$inst getBBox] xMax]) / $dbu)}]
+    }
   }
+  set sites {}
+  set near_x [expr {$column_edge + 1.0}]
+  set near_count [expr {int(ceil($core_height / 12.0))}]
+  set near_start [expr {($core_height - 12.0 * ($near_count - 1)) / 2.0}]
+  for {set i 0} {$i < $near_count} {incr i} {
+    lappend sites [list $near_x [expr {$near_start + 12.0 * $i}]]
+  }
+  set logic_width [expr {$core_width - $near_x}]
+  set grid_count [expr {int(ceil($core_height / 28.0))}]
+  set grid_start [expr {($core_height - 28.0 * ($grid_count - 1)) / 2.0}]
+  foreach fraction {0.5 0.84} {
+    set x [expr {$near_x + $fraction * $logic_width}]
+    for {set i 0} {$i < $grid_count} {incr i} {
+      lappend sites [list $x [expr {$grid_start + 28.0 * $i}]]
+    }
+  }
+  return $sites
 }
+
+# South row: along every macro pin edge the clusters stand every 12 um in y,
+# in the backlog strip or just off the counts macro's pins, so that points
+# over a back-to-back pair, 16.7 um from either pin edge, are within 20 um.
+# The rest of the release 1.0 count goes in three staggered rows over the
+# band above the macro row.
+proc macro_pin_side {inst} {
+  set pin_x 0.0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set pin_x [expr {$pin_x + $x}]
+      incr pin_count
+    }
+  }
+  set box [$inst getBBox]
+  expr {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}
+}
+
+proc sites_south_row {core_width core_height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sites {}
+  set row_top 0.0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }] x1 y1 x2 y2
+    lappend boxes [list $x1 $y1 $x2 $y2]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set row_top [expr {max($row_top, $y2)}]
+    }
+    # west of a macro the flops take the cluster's east end, by the macro
+    if {[macro_pin_side $inst] eq "east"} {
+      set x [expr {$x2 + 1.0}]
+      set flop_offset 0.0
+    } else {
+      set x [expr {$x1 - 3.7}]
+      set flop_offset 2.0
+    }
+    set count [expr {int(ceil(($y2 - $y1) / 12.0))}]
+    set start [expr {$y1 + (($y2 - $y1) - 12.0 * ($count - 1)) / 2.0}]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend sites [list $x [expr {$start + 12.0 * $i}] $flop_offset]
+    }
+  }
+
+  set left [expr {$::env(SPARE_CLUSTERS) - [llength $sites]}]
+  set band [expr {($core_height - $row_top) / 3.0}]
+  set row_counts [list [expr {$left / 3}] [expr {$left - 2 * ($left / 3)}] [expr {$left / 3}]]
+  foreach count $row_counts row {0 1 2} {
+    set y [expr {$row_top + $band * ($row + 0.5)}]
+    for {set i 0} {$i < $count} {incr i} {
+      set x [expr {$core_width * ($i + 0.5) / $count}]
+      # off any macro, to the nearer side
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 - 3.5 && $x < $x2 + 1.0 && $y > $y1 - 1.0 && $y < $y2 + 1.0} {
+          set x [expr {$x - $x1 < $x2 - $x ? $x1 - 3.5 : $x2 + 1.0}]
+        }
+      }
+      lappend sites [list $x $y]
+    }
+  }
+  return $sites
+}
+
+set sites [sites_$::env(MACRO_ARRANGEMENT) $core_width $core_height]
 
 # Tied inputs and clock
 
@@ -63,7 +139,10 @@ proc spare_create {master name x y} {
 set kept {}
 set index 0
 foreach site $sites {
-  lassign $site x y
+  lassign $site x y flop_offset
+  if {$flop_offset eq ""} {
+    set flop_offset 0.0
+  }
   set tie [spare_create TIELOx1_ASAP7_75t_R spare_${index}_tie [expr {$x + 2.5}] $y]
   set low [odb::dbNet_create $block spare_${index}_low]
   [$tie findITerm L] connect $low
@@ -86,7 +165,7 @@ foreach site $sites {
 
   set flop_index 0
   foreach master $spare_flops {
-    set inst [spare_create $master spare_${index}_flop_$flop_index $x [expr {$y + 0.27 * ($flop_index + 2)}]]
+    set inst [spare_create $master spare_${index}_flop_$flop_index [expr {$x + $flop_offset}] [expr {$y + 0.27 * ($flop_index + 2)}]]
     foreach pin {D SI SE} {
       [$inst findITerm $pin] connect $low
     }

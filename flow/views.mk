@@ -1,6 +1,7 @@
 # Hand-off views of each step, the pin order, and their read-back
 
 VIEW_THREADS := 4
+PINS_DOC := $(if $(filter w,$(GRADE)),doc/pins_w.txt,doc/pins.txt)
 VIEW_CORNERS := slow typical fast
 HANDOFF_CORNERS := slow fast
 FLOW_B ?= build/flow_b
@@ -46,12 +47,12 @@ $(2)/views/evs_slow.lib: $(3)/views.sum $(2)/final/evs.gds
 # doc/pins.txt or a session cannot run. The port timing of the model is set
 # beside that of the flat block on its parasitics, and is reported, not
 # judged. HANDOFF_LEF and HANDOFF_DIR replace the LEF and the output folder.
-handoff-check$(1): $(2)/views/evs_slow.lib doc/pins.txt checks/handoff.tcl
+handoff-check$(1): $(2)/views/evs_slow.lib $(PINS_DOC) checks/handoff.tcl
 	@out=$$(or $$(HANDOFF_DIR),$(2)/readback); rm -rf $$$$out; mkdir -p $$$$out; status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  for role in flat model; do \
 	    HANDOFF_ROLE=$$$$role HANDOFF_CORNER=$$$$corner HANDOFF_VIEWS=$(2)/views HANDOFF_OUT=$$$$out \
-	      HANDOFF_LEF=$$(or $$(HANDOFF_LEF),$(2)/views/evs.lef) HANDOFF_PINS=doc/pins.txt HANDOFF_THREADS=$(VIEW_THREADS) \
+	      HANDOFF_LEF=$$(or $$(HANDOFF_LEF),$(2)/views/evs.lef) HANDOFF_PINS=$(PINS_DOC) HANDOFF_THREADS=$(VIEW_THREADS) \
 	      $$(LAYOUT_RUN) checks/handoff.tcl > $$$$out/$$$${role}_$$$$corner.log 2>&1 \
 	      || { status=1; tail -3 $$$$out/$$$${role}_$$$$corner.log; echo "handoff-check $$$$corner: the $$$$role session failed  FAIL"; }; \
 	  done; \
