@@ -697,6 +697,26 @@ path-classes: $(FLOW)/$(CLASS_STAGE)/evs.odb flow/path_classes.tcl
 	  $(LAYOUT_RUN) flow/path_classes.tcl > $(FLOW)/$(CLASS_STAGE)/path_classes.log 2>&1 || { tail -20 $(FLOW)/$(CLASS_STAGE)/path_classes.log; exit 1; }
 	cat $(FLOW)/$(CLASS_STAGE)/path_classes.rpt
 
+# The report must stop where a class pattern matches nothing, here on a
+# placed database whose draining flags have been renamed.
+CLASS_SELFTEST := $(FLOW)/path_classes_selftest
+CLASS_SELFTEST_DB ?= $(FLOW)/place/evs.odb
+
+.PHONY: path-classes-selftest
+path-classes-selftest: $(CLASS_SELFTEST_DB) flow/path_classes.tcl tests/cases/path-classes/rename_draining.tcl
+	rm -rf $(CLASS_SELFTEST)
+	mkdir -p $(CLASS_SELFTEST)
+	BREAK_IN=$< BREAK_OUT=$(CLASS_SELFTEST)/renamed.odb \
+	  $(LAYOUT_RUN) tests/cases/path-classes/rename_draining.tcl > $(CLASS_SELFTEST)/renamed.odb.log 2>&1
+	@if CLASS_OUT=$(CLASS_SELFTEST)/path_classes.rpt CLASS_THREADS=4 CLASS_PARASITICS=placement CLASS_TREE_BUILT=0 \
+	    FLOW_IN=$(CLASS_SELFTEST)/renamed.odb $(LAYOUT_RUN) flow/path_classes.tcl > $(CLASS_SELFTEST)/path_classes.log 2>&1; then \
+	  echo "path-classes-selftest: the renamed flags passed  FAIL"; exit 1; \
+	elif grep -q 'u_slot_ctrl.draining_q\* matches nothing' $(CLASS_SELFTEST)/path_classes.log; then \
+	  echo "path-classes-selftest: PASS, the renamed flags stop the report"; \
+	else \
+	  tail -5 $(CLASS_SELFTEST)/path_classes.log; echo "path-classes-selftest: the report failed for another reason  FAIL"; exit 1; \
+	fi
+
 # B-step sources: the A-step RTL and bench with the ECO's patches, in a copy
 
 BSTEP := build/bstep
