@@ -102,13 +102,19 @@ grant loop                  +30.3     23     193      4 / 10 / 9
 head bank select            +517.5    5      114      5 / 0 / 0
 refill return               +66.9     16     565      5 / 8 / 3
 macro read                  +674.4    2      24       2 / 0 / 0
-clock gate enables          +57.2     6      196      3 / 1 / 2
-ports in                    +57.2     6      196      3 / 1 / 2
+clock gate enables          +68.5     13     227      5 / 1 / 7
+ports in                    +67.4     9      89       9 / 0 / 0
 ports out                   +253.0    2      48       2 / 0 / 0
 crossings, ctl_clk to clk   +27.4     3      31       3 / 0 / 0
 counters                    +126.0    25     62       3 / 5 / 17
 swap control                +23.6     24     226      3 / 3 / 18
 ==========================  ========  =====  =======  ============
+
+Each row is the worst path that belongs to that class alone. The earlier report gave
+clock gate enables and ports in the one path that both hold, from ``fbk_in_valid`` to
+a skid entry's clock gate (+57.2 ps, 6 levels, 196 um, 3 / 1 / 2), and
+`path-classes.rst`_ gives the report as changed and its figures. The tree and global
+columns of run 27f above come from the earlier report.
 
 Sign-off of run 28f
 -------------------
@@ -145,5 +151,7 @@ faster cells is in `breakdown-grade.rst`_: the grade carries 2,924 hold buffers
 against release 1.1's 2,423, about as many in run 27f as in run 28f.
 
 .. _breakdown-grade.rst: breakdown-grade.rst
+
+.. _path-classes.rst: path-classes.rst
 
 .. _flow-signoff-timing.rst: flow-signoff-timing.rst
