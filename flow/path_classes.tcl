@@ -294,7 +294,7 @@ foreach {label record} $rows {
 set out [open $::env(CLASS_OUT) w]
 puts $out [format "%-*s %9s %6s %8s %-18s %s" $width class "slack ps" depth "wire um" "RVT/LVT/SLVT" "start -> end"]
 foreach {label record} $rows {
-  if {[llength $record] == 5} {
+  if {[string is double -strict [lindex $record 0]]} {
     puts $out [format "%-*s %9.1f %6d %8.1f %-18s %s" $width $label {*}$record]
   } else {
     puts $out [string trimright [format "%-*s %s" $width $label $record]]
