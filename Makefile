@@ -405,18 +405,20 @@ include flow/views.mk
 # The layout from the final DEF and the congestion map from a fresh global
 # route of the globally routed stage's DEF. The pictures in doc/ are copies.
 LAYOUT_IMAGES := $(FLOW)/images/layout.png $(FLOW)/images/congestion.png
+LAYOUT_IMAGE_WIDTH := $(if $(filter w,$(GRADE)),600,150)
+CONGESTION_IMAGE_WIDTH := $(if $(filter w,$(GRADE)),640,160)
 
 .PHONY: layout-images
 layout-images: $(LAYOUT_IMAGES)
 
 $(FLOW)/images/layout.png: $(STAMPS)/final.sum $(FLOW)/final/evs.odb flow/image.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/final/evs.def IMAGE_OUT=$@ IMAGE_WIDTH=150 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/final/evs.def IMAGE_OUT=$@ IMAGE_WIDTH=$(LAYOUT_IMAGE_WIDTH) \
 	  openroad -exit flow/image.tcl > $(@D)/layout.log 2>&1 || { tail -5 $(@D)/layout.log; exit 1; }
 
 $(FLOW)/images/congestion.png: $(STAMPS)/grt.sum $(FLOW)/grt/evs.odb flow/congestion.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/grt/evs.def IMAGE_OUT=$@ IMAGE_WIDTH=160 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/grt/evs.def IMAGE_OUT=$@ IMAGE_WIDTH=$(CONGESTION_IMAGE_WIDTH) \
 	  openroad -exit flow/congestion.tcl > $(@D)/congestion.log 2>&1 || { tail -5 $(@D)/congestion.log; exit 1; }
 
 pictures: $(LAYOUT_IMAGES)

@@ -55,8 +55,8 @@ proc sites_west_column {core_width core_height} {
 # South row: along every macro pin edge the clusters stand every 12 um in y,
 # in the backlog strip or just off the counts macro's pins, so that points
 # over a back-to-back pair, 16.7 um from either pin edge, are within 20 um.
-# The rest of the release 1.0 count goes in three staggered rows over the
-# band above the macro row.
+# The rest of the release 1.0 count goes in rows over the band above the
+# macro row.
 proc macro_pin_side {inst} {
   set pin_x 0.0
   set pin_count 0
@@ -101,13 +101,30 @@ proc sites_south_row {core_width core_height} {
     }
   }
 
-  set left [expr {$::env(SPARE_CLUSTERS) - [llength $sites]}]
-  set band [expr {($core_height - $row_top) / 3.0}]
-  set row_counts [list [expr {$left / 3}] [expr {$left - 2 * ($left / 3)}] [expr {$left / 3}]]
-  foreach count $row_counts row {0 1 2} {
-    set y [expr {$row_top + $band * ($row + 0.5)}]
+  # a channel too wide for the clusters at its two pin edges gets a column
+  # down its middle
+  set row_boxes [lsort -real -index 0 [lmap box $boxes { expr {[lindex $box 1] == 0.0 ? $box : [continue]} }]]
+  foreach west [lrange $row_boxes 0 end-1] east [lrange $row_boxes 1 end] {
+    set gap [expr {[lindex $east 0] - [lindex $west 2]}]
+    if {$gap < 34.0} continue
+    set x [expr {([lindex $west 2] + [lindex $east 0]) / 2.0 - 1.5}]
+    set count [expr {int(ceil($row_top / 21.0))}]
     for {set i 0} {$i < $count} {incr i} {
-      set x [expr {$core_width * ($i + 0.5) / $count}]
+      lappend sites [list $x [expr {$row_top * ($i + 0.5) / $count}]]
+    }
+  }
+
+  # Three rows over the band of 9, 8 and 9 clusters (for the release 1.0
+  # count), at 0.22, 0.54 and 0.86 of its height, the outer clusters of a row
+  # 0.4 of its pitch in from the edges. Of the regular patterns tried, this
+  # reached every point within 18.9 um before legalization.
+  set left [expr {$::env(SPARE_CLUSTERS) - [llength $sites]}]
+  set outer [expr {int(ceil($left / 3.0))}]
+  foreach count [list $outer [expr {$left - 2 * $outer}] $outer] fraction {0.22 0.54 0.86} {
+    set y [expr {$row_top + ($core_height - $row_top) * $fraction}]
+    set inset [expr {0.4 * $core_width / $count}]
+    for {set i 0} {$i < $count} {incr i} {
+      set x [expr {$inset + ($core_width - 2.0 * $inset) * $i / ($count - 1)}]
       # off any macro, to the nearer side
       foreach box $boxes {
         lassign $box x1 y1 x2 y2

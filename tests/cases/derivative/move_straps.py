@@ -12,7 +12,7 @@ def main():
     text = open(source).read()
     start = text.index('\nSPECIALNETS')
     end = text.index('END SPECIALNETS')
-    blocks = re.split(r'(?m)^(?=- )', text[start:end])
+    blocks = re.split(r'(?m)^(?=\s*- )', text[start:end])
     moved = 0
 
     def move(match):
@@ -23,7 +23,7 @@ def main():
         return f'M9 {match.group(1)} + SHAPE STRIPE ( {x} {match.group(3)} ) ( {second} '
 
     for index, block in enumerate(blocks):
-        if block.startswith(f'- {net} '):
+        if block.lstrip().startswith(f'- {net} '):
             blocks[index] = STRAP.sub(move, block)
     if not moved:
         print(f'move_straps: no M9 strap of {net}', file=sys.stderr)
