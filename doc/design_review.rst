@@ -17,7 +17,9 @@ from the review of release 1.0, and R-9 to R-14 from the review of release 1.1. 
 DR-42 come from a review of the clock gates added after freeze for release 1.1, by a
 reviewer who had no part in them and was given the requirements, the specification and
 the change. They have one row for each group of gates, and a row of severity none states
-a case that was worked and held.
+a case that was worked and held. DR-43 to DR-45 come from a review of the plan of the
+2:1 derivative ``evs_w`` by a reviewer who had no part in it and read it against the
+requirements and the specification of the 5:1 block.
 
 Severity is high when an event can be lost, duplicated or held without end, medium when
 a stated figure, target or rule is missed, and low when the fault costs area or effort
@@ -499,6 +501,38 @@ but no target is missed.
      - None needed.
      - simulation beside release 1.0 as for DR-40, and once with ``scan_en`` high in 30%
        of the cycles (ports equal); four-state check on the RTL
+   * - 43
+     - With each south skid in the channel nearest its type's macros, and every type
+       having one macro in each half, the application and timer skids of ``evs_w`` sit
+       about 56 um off mid-width and 62 um below slot control, 118 um away (175 um for
+       an outermost type). The lookup and commit and the skid release, the B-step's
+       worst path at +25.7 ps on the 5:1 wiring, then go 236 to 350 um and back in one
+       cycle.
+     - high
+     - All 129 south pins enter in the middle channel. The three south skids stand at
+       mid-width just above the macro row beside the lookups, slot control, swap control
+       and the counts macro, and the feedback skid between the north pins and slot
+       control (*eysturoy-evs specification*, section "2:1 derivative").
+     - path classes at the first placement, run 30w (ports in +196.2 ps, grant loop
+       +59.3 ps, swap control +62.8 ps); the floorplan check of the south pin window
+   * - 44
+     - With slot control in the middle of the 81.7 um band and the four arbiters of
+       ``evs_w`` under the north edge, every offer and grant gains at least 74 um,
+       about 128 um of loop wire against 40 um planned, where the 5:1 loop's nets
+       already sum to 164 to 193 um and the loop is the grade's worst class.
+     - high
+     - The arbiters and grant registers stay inside slot control. Only the final issue
+       stage, the flow id and the output registers stand under the north edge.
+     - grant-loop class at placement (run 30w, 119.8 um of wire) and after routing
+       (run 30w)
+   * - 45
+     - A derivative with both B-step changes always on and its hook ties removed has no
+       A-step behaviour, and a rejected or changed threshold would need new base masks,
+       while both changes wait for the customer's qualification.
+     - medium
+     - ``evs_w`` is the A-step RTL with its hooks and spares, as the grade is, and can
+       take the same metal-only B-step later.
+     - the sign-off equivalence of ``evs_w`` with the A-step RTL, and its spare checks
    * - R-5
      - The abstract LEF of release 1.0 carries its blockages 0.023 um and its M9 straps
        0.009 um beyond the north and south edges. Chip-level LEF and DEF checks reject

@@ -1502,6 +1502,178 @@ cells. The ``clk`` tree may reach 380 ps of insertion at the slow corner, and it
 may be at most 55 ps, 5% of the period, in the grade's own checks. Before routing the
 placed design may miss by at most about 56 ps.
 
+2:1 derivative
+--------------
+
+The derivative ``evs_w`` is the A-step for a second engine socket, which is twice as
+wide as it is tall. The parser and host queues abut its south edge and the event
+processors its north edge. It is the release 1.1 A-step RTL without change, with its
+ECO hooks and spares, so that the B-step's two changes can reach it by a metal-only
+change later, as they reach the A-step (*eysturoy-evs design review*, DR-45). The
+layout starts from the A-step's synthesized netlist, so the bench, its goals, the
+constraints and the equivalence are the A-step's, and only the floorplan and what
+follows from it differ. The 5:1 block, its B-step and the grade stay as released.
+
+Its own targets are power in the workload of at most 55.9 mW (the 5:1 block's 53.2 mW
+plus 5%) and a die of at most 30,909 um2, both goals of its limits. The rest are the
+A-step's: the same timing budgets and port budgets, at most 58,000 placed cells with
+the spares at their release 1.0 count, ``clk`` insertion of at most 380 ps and skew
+within 62.5 ps, SLVT at most 28% of cells, a static drop of at most 2% per rail, and
+signals on M1 to M7.
+
+Outline
+~~~~~~~
+
+The rule is that of the 5:1 block. The A-step's cells take 8,339.1 um2 with every flop
+at the size of its scan twin, to which we add 2% for spares (166.8 um2), the macros
+(5,852.0 um2) and the taps as placed, and the sum may fill at most 47% of the core. The
+outline is 2:1 (width over height) within 1%, on the 0.054 um site and 0.27 um row
+grid. With s sites across and r rows up the ratio is s x 0.054 / (r x 0.27) = s / 5r.
+
+The taps depend on the outline, because the macro row cuts the rows beside it into
+short pieces that take two end caps each. The floorplan therefore searches. It lists
+every s and r within 1% of 2:1 whose area could hold the cells with two end caps a row,
+1,238 candidates, and builds them in order of area, each with its macros and taps, until
+one holds 47%. The 119th does: 4,610 sites by 458 rows, 248.940 x 123.660 um, 30,783.9
+um2, a ratio of 2.013. Its 3,763 taps take 109.7 um2, so the starting utilization is
+(8,339.1 + 166.8 + 109.7 + 5,852.0) / 30,783.9 = 47.00%. The outline of 4,600 sites
+by 460 rows that we first estimated (248.4 x 124.2 um, 30,851 um2) holds 47% too, but
+is 67 um2 larger. The derivative has 15% fewer taps than the 5:1 block (4,412), since
+its rows are longer.
+
+Macro row
+~~~~~~~~~
+
+The backlog macros keep R0 and MY only, because their pins lie on M4 along one 42 um
+side and would face north or south only if turned. They stand along the south edge in
+four back-to-back pairs. In each pair the west macro is unmirrored, with its pins facing
+west, and the east one is mirrored, with its pins facing east, so that every pin edge
+faces a channel of standard cells. Bank 0 (even slots) takes the west half and bank 1
+the east half, which turns the 5:1 block's north and south halves into west and east.
+As there, the types go in port order from the middle outward, so each type's refill
+return is the same length in both banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - x (um)
+     - width
+     - content
+   * - 0 to 11.99
+     - 11.99
+     - channel: feedback registers of bank 0
+   * - 11.99 to 45.43
+     - 33.44
+     - pair, bank 0: feedback (R0), timer (MY)
+   * - 45.43 to 69.44
+     - 24.02
+     - channel: timer and application registers of bank 0
+   * - 69.44 to 102.88
+     - 33.44
+     - pair, bank 0: application (R0), network (MY)
+   * - 102.88 to 146.07
+     - 43.19
+     - middle channel: network registers of both banks, the 129 south pins
+   * - 146.07 to 179.51
+     - 33.44
+     - pair, bank 1: network (R0), application (MY)
+   * - 179.51 to 203.53
+     - 24.02
+     - channel: application and timer registers of bank 1
+   * - 203.53 to 236.97
+     - 33.44
+     - pair, bank 1: timer (R0), feedback (MY)
+   * - 236.97 to 248.94
+     - 11.97
+     - channel: feedback registers of bank 1
+
+Each pin edge gets 12 um of channel (``MACRO_CHANNEL_WIDTH``), an inner channel between
+two facing pin edges twice that, and the middle channel the rest. One pin edge needs its
+register strip (2.7 um), the strip's 1 um keep-out, and room for the macro's 139 signal
+wires to leave upward at two tracks a wire. Over M3 and M5 together (0.036 and 0.048 um
+pitch) that is 139 x 2 / (1/0.036 + 1/0.048) = 5.7 um, so a pin edge needs 9.4 um and
+has 12. The middle channel also takes the south pins, 12.4 um of M5 at two tracks a
+pin, and the ingress wires up to the skids.
+
+The counts macro (8.36 x 28.0 um) stands mirrored on top of the bank 0 network macro,
+flush with its pin edge (x 94.50 to 102.86, y 42.53 to 70.53), so that its pins face the
+middle channel, the skids and the lookups. Rows keep 1 um clear of every pin edge and
+0.54 um above and below the macros, as in the 5:1 block, and the only placement regions
+are again the 2.7 um strips along each backlog macro's pin edge.
+
+Logic and pins
+~~~~~~~~~~~~~~
+
+The logic is not fenced. Given the macro row and the pins, the timing-driven placer puts
+the units where the data flow asks (run 30w, medians of each unit's cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - unit
+     - x, y (um)
+     - why there
+   * - skids and lookups of the south ports
+     - 116 to 134, 46 to 53
+     - at mid-width just above the macro row, above the south pins
+   * - feedback skid
+     - 127, 84
+     - between the north pins and slot control
+   * - slot control with its arbiters
+     - 107, 86 (arbiters 87, 109)
+     - the middle of the band, so the grant loop stays short
+   * - head banks
+     - 65, 46 and 174, 48
+     - each above its bank's macros, against slot control
+   * - issue stage and output registers
+     - 126, 100 to 116
+     - under the north pins at mid-width
+   * - swap control
+     - 161, 96
+     - spread over the upper band, beside slot control
+   * - register block, counters
+     - 4, 65 and 23, 72
+     - the west end, beside their pins
+
+The 129 south pins (network, application and timer ingress) stand in the middle channel
+from x = 117.76 to 131.20 um on M5, the 211 north pins (the four issue ports and
+feedback ingress) at mid-width from x = 113.58 to 135.28 um on M5, and the 143 west pins
+(clocks, resets, register port and scan) at mid-height from y = 54.97 to 68.60 um on M4,
+with ``clk`` and ``ctl_clk`` at the middle. The east edge has no pin. The floorplan
+places each side's ports in a fixed order on every other track, skipping tracks under
+a supply strap, and ``doc/pins_w.txt`` is the list written from the final layout
+(``make pins-w-list``), which ``make pins-w`` compares with a fresh one.
+
+Spares, grid and clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are the 5:1 block's 63 clusters and four register-block flops, 824 cells.
+Along every macro pin edge a cluster stands every 12 um in y in the register strip (35
+clusters), so that points over a back-to-back pair, 16.7 um from either pin edge, are
+within 20 um. West of a macro the cluster's flops take its east end, next to the macro.
+The middle channel, too wide for the clusters at its two pin edges, gets two clusters
+down its middle. The other 26 stand in three rows over the band above the macro row
+(9, 8 and 9 clusters at 0.22, 0.54 and 0.86 of its height, the outer ones 0.4 of the
+row's pitch in from the edges), which reached every point within 18.9 um before
+legalization. Placed, the farthest core point is 18.9 um from a spare gate and 19.3 um
+from a spare flop (run 30w).
+
+The grid is the 5:1 block's, ``flow/pdn.tcl`` unchanged. Over the macro row only M5 and
+up cross the macros, and the macro grid brings M5 to M7 down to their M4 supply pins.
+The chip feeds the block from bump rows 50 um apart for each rail, VDD rows at y = 25
+and 75 um and VSS rows halfway between, at 50 and 100 um, each meeting every M9 strap
+of its rail (41 a rail, 6 um apart). ``flow/derivative.py`` writes these sources into
+the derivative's sign-off configuration from the floorplan's straps.
+
+Both clocks enter at mid-height on the west edge. The ``clk`` spine runs along the
+width, with its buffers a quarter of the width (62 um) apart, and the leaf clusters span
+at most 20 um as in the 5:1 block. The farthest register is about 310 um of Manhattan
+distance from the pin, against 430 um in the 5:1 block. The ``ctl_clk`` matching chain
+starts at its pin and goes east. Scan chains are cut south to north along the west
+edge, where their pins are, and each runs east and back.
+
 Verification
 ------------
 
