@@ -34,3 +34,21 @@ The 900 MHz grade ``evs_f`` of release 1.2 (run 28f), drawn the same way by ``ma
 pictures-f``. Its floorplan, macros, pins and supply grid are those of the A-step,
 and only its cells and wires differ.
 
+
+.. image:: layout_w.png
+   :alt: routed layout of the 2:1 derivative evs_w
+
+The 2:1 derivative ``evs_w`` (run 30w), drawn by ``make pictures-w``. The eight backlog
+macros stand along the south edge in four back-to-back pairs, bank 0 in the west half
+and bank 1 in the east half, with the counts macro on the pair west of the middle. The
+south ingress pins enter in the middle channel, the issue and feedback pins at
+mid-width on the north edge, and the clocks, resets, register port and scan pins at
+mid-height on the west edge. The logic gathers over the middle of the band, around
+slot control, and the ends of the band above the outer pairs stay sparse.
+
+.. image:: congestion_w.png
+   :alt: routing congestion map of evs_w
+
+Its congestion map, drawn the same way. The busiest signal area is the band just
+north of the counts macro and east of it, where slot control, the skids and lookups
+and swap control meet. The flow's own global route ended without overflow.
