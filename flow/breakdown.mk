@@ -70,3 +70,16 @@ $(BREAKDOWN_OUT)/breakdown.rpt: $(BREAKDOWN_OUT)/classes_final.tsv $(BREAKDOWN_O
 	  --ungated-out $(BREAKDOWN_OUT)/ungated.rpt \
 	  --picture $(BREAKDOWN_OUT)/repair-buffers.png
 	mv $@.new $@
+
+# Clock gate groups of one stage: each gate's registers, their spread, and
+# the tree buffers below the gate
+
+CLOCK_GROUPS_DB ?= $(BREAKDOWN_FLOW)/cts/evs.odb
+CLOCK_GROUPS_OUT ?= $(BREAKDOWN_OUT)/clock_groups
+
+.PHONY: clock-groups
+clock-groups: $(CLOCK_GROUPS_DB) flow/clock_groups.tcl
+	mkdir -p $(CLOCK_GROUPS_OUT)
+	CLOCK_GROUPS_OUT=$(CLOCK_GROUPS_OUT) FLOW_IN=$(CLOCK_GROUPS_DB) \
+	  $(LAYOUT_REPORT_RUN) flow/clock_groups.tcl > $(CLOCK_GROUPS_OUT)/session.log 2>&1 || { tail -5 $(CLOCK_GROUPS_OUT)/session.log; exit 1; }
+	cat $(CLOCK_GROUPS_OUT)/clock_groups.rpt

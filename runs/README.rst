@@ -77,7 +77,9 @@ beside sign-off's, endpoint by endpoint, and `signoff-paths-1.1.rst`_ gives the 
 setup and hold paths of release 1.1's sign-off runs, and `signoff-paths-1.2.rst`_
 those of release 1.2. `release-1.2.rst`_ records the sign-off and release runs of
 release 1.2. Run 26's power under the testbench's swap test, beside its workload, is
-in `power-swap.rst`_.
+in `power-swap.rst`_. `grade-clock-tree.rst`_ traces the 271 more clk tree buffers
+of run 28f against run 26 to the placement of the grade's netlist, with clock tree
+stage trials on swapped placements, periods and seeds that are not numbered runs.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -97,3 +99,4 @@ in `power-swap.rst`_.
 .. _signoff-paths-1.2.rst: signoff-paths-1.2.rst
 .. _release-1.2.rst: release-1.2.rst
 .. _power-swap.rst: power-swap.rst
+.. _grade-clock-tree.rst: grade-clock-tree.rst
