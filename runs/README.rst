@@ -78,7 +78,10 @@ setup and hold paths of release 1.1's sign-off runs, and `signoff-paths-1.2.rst`
 those of release 1.2. `release-1.2.rst`_ records the sign-off and release runs of
 release 1.2. Run 26's power under the testbench's swap test, beside its workload, is
 in `power-swap.rst`_. `path-classes.rst`_ gives each path class of runs 26 and 28f
-its own worst path, where two classes had shown the same one.
+its own worst path, where two classes had shown the same one. `grade-clock-tree.rst`_
+traces the 271 more clk tree buffers of run 28f against run 26 to the placement of
+the grade's netlist, with clock tree stage trials on swapped placements, periods and
+seeds that are not numbered runs.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -99,3 +102,4 @@ its own worst path, where two classes had shown the same one.
 .. _release-1.2.rst: release-1.2.rst
 .. _power-swap.rst: power-swap.rst
 .. _path-classes.rst: path-classes.rst
+.. _grade-clock-tree.rst: grade-clock-tree.rst
