@@ -52,7 +52,7 @@ ifeq ($(GRADE),w)
 # The derivative lays out the A-step's synthesized netlist: the A-step's
 # synthesis is brought up to date and its folder copied.
 $(STAMPS)/synth.sum: FORCE
-	@$(MAKE) --no-print-directory GRADE= synth
+	@$(MAKE) --no-print-directory GRADE= FLOW=build/flow synth
 	$(call stamp,build/flow/synth/evs.v,A-step netlist)
 
 $(FLOW)/synth/evs.v: $(STAMPS)/synth.sum

@@ -68,3 +68,61 @@ foreach inst [$block getInsts] {
   set count [region_fill $group $prefix]
   puts "region [$group getName]: $count cells beside [$inst getName]"
 }
+
+# Ingress skids
+
+# With SKID_BOXES set, each skid's registers go in a box of their own, at half
+# density: the three south skids side by side at mid-width just above the macro
+# row, the feedback skid at mid-width 14 um below the north edge, where the
+# issue registers stand. Left free in the 2:1 outline, every skid entry's
+# registers spread 55 to 64 um between their pins and slot control, and the
+# tree put two or three buffer levels under each entry's clock gate.
+if {[info exists ::env(SKID_BOXES)] && $::env(SKID_BOXES)} {
+  set row_top 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set row_top [expr {max($row_top, double([$box yMax]) / $dbu)}]
+    }
+  }
+  set box_height 14.0
+  set skid_boxes {}
+  foreach port {1 0 2} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+      if {[string first "g_ingress\\\[$port\\\].u_ingress." [$inst getName]] == 0} {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+    lappend skid_boxes [list $port [expr {2.0 * $area / $box_height}]]
+  }
+  set total 0.0
+  foreach item $skid_boxes {
+    set total [expr {$total + [lindex $item 1]}]
+  }
+  set x [expr {$core_width / 2.0 - $total / 2.0}]
+  set y1 [expr {$row_top + 1.0}]
+  foreach item $skid_boxes {
+    lassign $item port width
+    set group [region_create "skid_$port" [list $x $y1 [expr {$x + $width}] [expr {$y1 + $box_height}]]]
+    set count [region_fill $group "g_ingress\\\[$port\\\].u_ingress."]
+    puts "region [$group getName]: $count cells, x [format %.1f $x] to [format %.1f [expr {$x + $width}]] um"
+    set x [expr {$x + $width}]
+  }
+
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string first "g_ingress\\\[3\\\].u_ingress." [$inst getName]] == 0} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  set width [expr {2.0 * $area / $box_height}]
+  set x [expr {$core_width / 2.0 - $width / 2.0}]
+  set y2 [expr {$core_height - 14.0}]
+  set group [region_create "skid_3" [list $x [expr {$y2 - $box_height}] [expr {$x + $width}] $y2]]
+  set count [region_fill $group "g_ingress\\\[3\\\].u_ingress."]
+  puts "region [$group getName]: $count cells, x [format %.1f $x] to [format %.1f [expr {$x + $width}]] um"
+}
