@@ -716,3 +716,4 @@ include flow/bstep.mk
 include flow/breakdown.mk
 include flow/compare.mk
 include flow/power_swap.mk
+include flow/memory.mk
