@@ -759,3 +759,4 @@ include flow/breakdown.mk
 include flow/compare.mk
 include flow/power_swap.mk
 include flow/derivative.mk
+include flow/memory.mk
