@@ -574,25 +574,57 @@ mutant29-reach:
 # Full sign-off
 
 # Every result from the committed files, the sign-off command on the routed
-# layout, and the project's own checks with their self-tests.
+# layouts of the four levels, and the project's own checks with their
+# self-tests.
 SIGNOFF_THREADS := 6
+SIGNOFF_MEMORY := build/signoff-memory.log
+SIGNOFF_CONFIGS := signoff/evs.toml signoff/evs_b.toml signoff/evs_f.toml signoff/evs_w.toml
 
-# Two of the three levels' sign-off runs go side by side, each with its output
-# held until it ends; the B-step's starts once its metal change and views are
-# built, the grade's once its own layout is. With all three side by side the
-# machine ran out of its 47 GB, and a routing check of evs was killed.
-.PHONY: signoff signoff-a signoff-b
+# One sign-off run at a time. The A-step's run peaked at 20.1 GiB
+# (runs/signoff-memory.rst), so two side by side would leave about 5 GiB of the
+# machine's 47 GiB, less than one routing rule run takes, and three side by
+# side were killed in release 1.2. Each level's layout is built, and the
+# project's checks run, beside the sign-off run before them, two jobs at a
+# time. The memory monitor samples every run and ends its log with each run's
+# wall time and peak.
+.PHONY: signoff signoff-all signoff-checks signoff-a signoff-b signoff-f signoff-w build-b build-f build-w
 signoff: all
-	$(MAKE) --no-print-directory -j 2 -O signoff-a signoff-b signoff-f
-	$(MAKE) --no-print-directory checks checks-selftest checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
-	$(MAKE) --no-print-directory grade-sources-check grade-sources-selftest checks-f pins-f-selftest handoff-check-f
+	@rm -f $(SIGNOFF_MEMORY) $(SIGNOFF_MEMORY).stop
+	@python3 flow/memory_monitor.py $(SIGNOFF_MEMORY) $(addprefix --config ,$(SIGNOFF_CONFIGS)) > /dev/null & monitor=$$!; \
+	  $(MAKE) --no-print-directory -j 2 -O signoff-all; status=$$?; \
+	  touch $(SIGNOFF_MEMORY).stop; wait $$monitor || status=1; \
+	  sed -n '/^summary$$/,$$p' $(SIGNOFF_MEMORY); exit $$status
 
+signoff-all: signoff-a signoff-b signoff-f signoff-w signoff-checks
+
+# sign-off runs in turn, each level's build beside the run before
 signoff-a:
 	signoff run signoff/evs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-b:
+build-b:
 	$(MAKE) --no-print-directory bstep bstep-synth bstep-sources views-b
+
+signoff-b: build-b | signoff-a
 	signoff run signoff/evs_b.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+build-f:
+	$(MAKE) --no-print-directory GRADE=f all
+
+signoff-f: build-f | signoff-b
+	signoff run signoff/evs_f.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+build-w:
+	$(MAKE) --no-print-directory GRADE=w all
+
+signoff-w: build-w | signoff-f
+	signoff run signoff/evs_w.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# the project's checks, once every level is built
+signoff-checks: build-b build-f build-w
+	$(MAKE) --no-print-directory checks checks-selftest checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
+	$(MAKE) --no-print-directory grade-sources-check grade-sources-selftest checks-f pins-f-selftest handoff-check-f
+	$(MAKE) --no-print-directory derivative-sources-check derivative-sources-selftest checks-w pins-w-selftest handoff-check-w
+	$(MAKE) --no-print-directory path-classes-selftest memory-monitor-selftest
 
 # Supply feed sensitivity: the static drop with the chip feeding every other
 # bump row, 100 um apart for each rail
@@ -626,7 +658,7 @@ $(FLOW)/cells/classes.rpt: $(foreach stage,$(CELL_STAGES),$(FLOW)/cells/$(stage)
 GRADE_SOURCES := constraints/evs_f_func.sdc design_f.json
 GRADE_CHECK := build/grade-sources
 
-.PHONY: grade grade-sources grade-sources-check grade-sources-selftest signoff-f checks-f handoff-check-f
+.PHONY: grade grade-sources grade-sources-check grade-sources-selftest checks-f handoff-check-f
 
 grade:
 	$(MAKE) --no-print-directory GRADE=f all
@@ -694,10 +726,6 @@ pins-f-selftest:
 pictures-f:
 	$(MAKE) --no-print-directory GRADE=f layout-images
 	cp build/flow_f/images/layout.png doc/layout_f.png
-
-signoff-f:
-	$(MAKE) --no-print-directory GRADE=f all
-	signoff run signoff/evs_f.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 checks-f:
 	$(MAKE) --no-print-directory GRADE=f checks

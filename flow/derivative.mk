@@ -9,7 +9,7 @@ DERIVATIVE_CHECK := build/derivative-sources
 DERIVATIVE_DEF ?= build/flow_w/floorplan/evs.def
 
 .PHONY: derivative derivative-sources derivative-sources-check derivative-sources-selftest
-.PHONY: signoff-w checks-w pins-w pins-w-selftest pictures-w handoff-check-w
+.PHONY: checks-w pins-w pins-w-selftest pictures-w handoff-check-w
 
 derivative:
 	$(MAKE) --no-print-directory GRADE=w all
@@ -46,10 +46,6 @@ derivative-sources-selftest:
 	  then echo "derivative-sources-selftest: the edited source passed  FAIL"; exit 1; fi
 	@grep -q 'evs_w.toml differs  FAIL' $(DERIVATIVE_CHECK)/selftest/edited.log && echo "derivative-sources-selftest: the edited source is found"
 	@echo "derivative-sources-selftest: PASS"
-
-signoff-w:
-	$(MAKE) --no-print-directory GRADE=w all
-	signoff run signoff/evs_w.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # The derivative's pin list, doc/pins_w.txt, is written from its final layout
 # by make pins-w-list and committed; the check writes it again and compares.
