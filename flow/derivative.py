@@ -36,7 +36,7 @@ def straps(def_text):
     if not section:
         raise ValueError("no SPECIALNETS in the DEF")
     found = {}
-    for block in re.split(r"^- ", section.group(1), flags=re.M)[1:]:
+    for block in re.split(r"^\s*- ", section.group(1), flags=re.M)[1:]:
         net = block.split()[0]
         if net not in FIRST_ROW:
             continue
