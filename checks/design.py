@@ -38,6 +38,9 @@ class Report:
             self.failed += 1
         return passed
 
+    def note(self, text):
+        print(f'{self.title}: {text}')
+
     def finish(self):
         print(f'{self.title}: {"FAIL" if self.failed else "PASS"} ({self.failed} failed)')
         return 1 if self.failed else 0
@@ -421,15 +424,23 @@ def read_design(path):
 
 # Flow settings
 
-def read_settings(flow_dir):
-    """Variables of the flow's make settings and the text of its Tcl scripts."""
+def read_settings(flow_dir, levels=()):
+    """Variables of the flow's make settings, with a level's own files read over them, and the text of its Tcl
+    scripts."""
     settings = {}
-    config = os.path.join(flow_dir, 'config.mk')
-    with open_text(config) as handle:
-        for line in handle:
-            match = re.match(r'\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$', line.split('#')[0])
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for config in [os.path.join(flow_dir, 'config.mk'), *levels]:
+        with open_text(config) as handle:
+            for line in handle:
+                line = line.split('#')[0]
+                # the flow's scripts never see an unexported variable
+                match = re.match(r'\s*unexport\s+(.*)', line)
+                if match:
+                    for name in match.group(1).split():
+                        settings.pop(name, None)
+                    continue
+                match = re.match(r'\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$', line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     scripts = {}
     for name in sorted(os.listdir(flow_dir)):
         if name.endswith('.tcl'):
