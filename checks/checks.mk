@@ -8,7 +8,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Inputs
 
-PLACED_DEF ?= $(FLOW)/place/evs.def
+# At CHECK_STAGE=floorplan the floorplan check reads the floorplan stage's
+# DEF, whose scan chains are stitched only in placement.
+CHECK_STAGE ?= placed
+PLACED_DEF ?= $(FLOW)/$(if $(filter floorplan,$(CHECK_STAGE)),floorplan,place)/evs.def
 START_DEF ?= $(PLACED_DEF)
 ROUTED_DEF ?=
 FINAL_DEF ?= $(FLOW)/final/evs.def
@@ -52,7 +55,8 @@ define run_check
 endef
 
 check-floorplan:
-	$(call run_check,floorplan,python3 checks/floorplan.py $(PLACED_DEF) --start $(START_DEF) $(if $(ROUTED_DEF),--routed $(ROUTED_DEF)) --flow $(FLOW_SETTINGS) --lef $(CHECKS_LEF) --spares $(SPARE_PATTERNS))
+	$(call run_check,floorplan,python3 checks/floorplan.py $(PLACED_DEF) --start $(START_DEF) $(if $(ROUTED_DEF),--routed $(ROUTED_DEF)) \
+	  --flow $(FLOW_SETTINGS) $(if $(GRADE_CONFIG),--settings $(GRADE_CONFIG)) --stage $(CHECK_STAGE) --lef $(CHECKS_LEF) --spares $(SPARE_PATTERNS))
 
 check-utilization:
 	$(call run_check,utilization,python3 checks/utilization.py $(UTILIZATION_DEF) --start $(START_DEF) --lef $(CHECKS_LEF) --spares $(SPARE_PATTERNS))
