@@ -125,6 +125,22 @@ checks-selftest: $(addprefix selftest-,$(CHECKS_SELFTEST_CASES))
 
 .PHONY: $(addprefix selftest-,floorplan utilization scan clock scan-shift xcheck)
 
+# The south row of the 2:1 derivative has its own cases.
+ifeq ($(MACRO_ARRANGEMENT),south_row)
+
+selftest-floorplan:
+	@mkdir -p $(SELFTEST)
+	@$(CASES) flip-macro $(PLACED_DEF) $(SELFTEST)/flipped_macro.def
+	$(call expect_failure,flipped_macro,backlog orientations N or FN,check-floorplan PLACED_DEF=$(SELFTEST)/flipped_macro.def)
+	@$(CASES) move-south-pin $(PLACED_DEF) $(SELFTEST)/pin_west_channel.def --lef $(CHECKS_LEF)
+	$(call expect_failure,pin_west_channel,pins south,check-floorplan PLACED_DEF=$(SELFTEST)/pin_west_channel.def)
+	@$(CASES) east-pin $(PLACED_DEF) $(SELFTEST)/pin_east.def
+	$(call expect_failure,pin_east,pins east,check-floorplan PLACED_DEF=$(SELFTEST)/pin_east.def)
+	@$(CASES) top-layer $(FLOW_SETTINGS) $(SELFTEST)/flow_m8
+	$(call expect_failure,flow_m8,signal layers in the flow,check-floorplan FLOW_SETTINGS=$(SELFTEST)/flow_m8)
+
+else
+
 selftest-floorplan:
 	@mkdir -p $(SELFTEST)
 	@$(CASES) turn-macro $(PLACED_DEF) $(SELFTEST)/turned_macro.def
@@ -133,6 +149,8 @@ selftest-floorplan:
 	$(call expect_failure,pin_south,pins west,check-floorplan PLACED_DEF=$(SELFTEST)/pin_south.def)
 	@$(CASES) top-layer $(FLOW_SETTINGS) $(SELFTEST)/flow_m8
 	$(call expect_failure,flow_m8,signal layers in the flow,check-floorplan FLOW_SETTINGS=$(SELFTEST)/flow_m8)
+
+endif
 
 selftest-utilization:
 	@mkdir -p $(SELFTEST)

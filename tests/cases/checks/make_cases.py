@@ -37,15 +37,48 @@ def turn_macro(args):
     open(args.out, 'w').write(text)
 
 
+def place_port(text, name, x, y):
+    """A DEF pin put at (x, y) in database units."""
+    return replace_once(text, r'(\n\s*- ' + escaped(name) + r' \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) )\w+',
+                        rf'\g<1>{x} {y}\g<2>N', f'pin {name}', re.S)
+
+
 def move_pin(args):
     """A west ingress pin moved to the middle of the south edge."""
     design = db.read_def(args.good)
     x = int((design.die[0] + design.die[2]) / 2 * design.units)
     y = int(design.die[1] * design.units)
+    open(args.out, 'w').write(place_port(open(args.good).read(), 'net_in_valid', x, y))
+
+
+def flip_macro(args):
+    """The first unmirrored backlog macro turned upside down (FS), its pins still facing west."""
     text = open(args.good).read()
-    text = replace_once(text, r'(\n\s*- net_in_valid \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) )\w+',
-                        rf'\g<1>{x} {y}\g<2>N', 'pin net_in_valid', re.S)
+    text = replace_once(text, r'(\n\s*- \S+ fakeram_256x64 .*?\+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )N\b',
+                        r'\g<1>FS', 'a backlog macro placed N')
     open(args.out, 'w').write(text)
+
+
+def move_south_pin(args):
+    """A south ingress pin moved along the south edge into the westmost macro channel."""
+    library = db.read_library(args.lef)
+    design = db.read_def(args.good)
+    port = design.ports['net_in_valid']
+    row = [c.box(library) for c in db.macros(design, library) if abs(c.y - design.die[1]) < 0.01]
+    if not row:
+        sys.exit('make_cases: no macro on the south edge')
+    x = int((design.die[0] + min(b[0] for b in row)) / 2 * design.units)
+    y = int(round(port.y * design.units))
+    open(args.out, 'w').write(place_port(open(args.good).read(), 'net_in_valid', x, y))
+    print(f'make_cases: net_in_valid at x {x / design.units:.3f} um on the south edge')
+
+
+def east_pin(args):
+    """The feedback ingress valid moved to mid-height on the east edge."""
+    design = db.read_def(args.good)
+    x = int(round((design.die[2] - 0.042) * design.units))
+    y = int(round((design.die[1] + design.die[3]) / 2 * design.units))
+    open(args.out, 'w').write(place_port(open(args.good).read(), 'fbk_in_valid', x, y))
 
 
 def top_layer(args):
@@ -226,8 +259,8 @@ def open_output(args):
 
 def main():
     cases = {f.__name__.replace('_', '-'): f for f in
-             (turn_macro, move_pin, top_layer, drop_cluster, bypass_flop, drop_lockup, tie_enable, load_clock,
-              open_output)}
+             (turn_macro, move_pin, flip_macro, move_south_pin, east_pin, top_layer, drop_cluster, bypass_flop,
+              drop_lockup, tie_enable, load_clock, open_output)}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('case', choices=sorted(cases))
     parser.add_argument('good', help='good DEF, netlist or flow folder')
