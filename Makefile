@@ -111,6 +111,7 @@ CI_THREADS := 4
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_SIGNOFF_CHECKS_B := lock,design,bench
 CI_SIGNOFF_CHECKS_F := lock,design,bench
+CI_SIGNOFF_CHECKS_W := lock,design,bench
 
 .PHONY: ci equiv equiv-selftest place-checks place-checks-selftest
 
@@ -127,8 +128,23 @@ ci:
 	$(call ci_step,early,signoff run signoff/evs.toml --early $(FLOW)/place/evs.def --out $(CI_BUILD)/early -j $(CI_THREADS))
 	$(call ci_step,early-f,$(MAKE) --no-print-directory GRADE=f synth && signoff run signoff/evs_f.toml --early build/flow_f/synth/evs.v --out $(CI_BUILD)/early-f -j $(CI_THREADS))
 	$(call ci_step,check-floorplan,test -f checks/checks.mk && $(MAKE) --no-print-directory check-floorplan)
+	$(call ci_step,floorplan-w,$(MAKE) --no-print-directory GRADE=w floorplan)
+	$(call ci_step,check-floorplan-w,test -f checks/checks.mk && $(MAKE) --no-print-directory GRADE=w check-floorplan CHECK_STAGE=floorplan)
+	$(call ci_step,derivative-sources,$(MAKE) --no-print-directory derivative-sources-check)
+	$(call ci_step,signoff-w,$(MAKE) --no-print-directory -j 2 -O ci-signoff-w ci-early-w)
 	@cat $(CI_BUILD)/times.txt
 	@echo "ci: $$(wc -l < $(CI_BUILD)/times.txt) passed, 0 failed"
+
+# The derivative's two sign-off runs go side by side, four threads each, so
+# that CI stays within 25 minutes. The early run reads the A-step's netlist,
+# which GRADE=w synth copies.
+.PHONY: ci-signoff-w ci-early-w
+ci-signoff-w:
+	signoff run signoff/evs_w.toml --only $(CI_SIGNOFF_CHECKS_W) --out $(CI_BUILD)/signoff-w -j $(CI_THREADS)
+
+ci-early-w:
+	$(MAKE) --no-print-directory GRADE=w synth
+	signoff run signoff/evs_w.toml --early build/flow_w/synth/evs.v --out $(CI_BUILD)/early-w -j $(CI_THREADS)
 
 # ci_step NAME, COMMAND
 define ci_step
