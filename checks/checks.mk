@@ -8,7 +8,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Inputs
 
-PLACED_DEF ?= $(FLOW)/place/evs.def
+# At CHECK_STAGE=floorplan the floorplan check reads the floorplan stage's
+# DEF, whose scan chains are stitched only in placement.
+CHECK_STAGE ?= placed
+PLACED_DEF ?= $(FLOW)/$(if $(filter floorplan,$(CHECK_STAGE)),floorplan,place)/evs.def
 START_DEF ?= $(PLACED_DEF)
 ROUTED_DEF ?=
 FINAL_DEF ?= $(FLOW)/final/evs.def
@@ -52,7 +55,8 @@ define run_check
 endef
 
 check-floorplan:
-	$(call run_check,floorplan,python3 checks/floorplan.py $(PLACED_DEF) --start $(START_DEF) $(if $(ROUTED_DEF),--routed $(ROUTED_DEF)) --flow $(FLOW_SETTINGS) --lef $(CHECKS_LEF) --spares $(SPARE_PATTERNS))
+	$(call run_check,floorplan,python3 checks/floorplan.py $(PLACED_DEF) --start $(START_DEF) $(if $(ROUTED_DEF),--routed $(ROUTED_DEF)) \
+	  --flow $(FLOW_SETTINGS) $(if $(GRADE_CONFIG),--settings $(GRADE_CONFIG)) --stage $(CHECK_STAGE) --lef $(CHECKS_LEF) --spares $(SPARE_PATTERNS))
 
 check-utilization:
 	$(call run_check,utilization,python3 checks/utilization.py $(UTILIZATION_DEF) --start $(START_DEF) --lef $(CHECKS_LEF) --spares $(SPARE_PATTERNS))
@@ -121,6 +125,22 @@ checks-selftest: $(addprefix selftest-,$(CHECKS_SELFTEST_CASES))
 
 .PHONY: $(addprefix selftest-,floorplan utilization scan clock scan-shift xcheck)
 
+# The south row of the 2:1 derivative has its own cases.
+ifeq ($(MACRO_ARRANGEMENT),south_row)
+
+selftest-floorplan:
+	@mkdir -p $(SELFTEST)
+	@$(CASES) flip-macro $(PLACED_DEF) $(SELFTEST)/flipped_macro.def
+	$(call expect_failure,flipped_macro,backlog orientations N or FN,check-floorplan PLACED_DEF=$(SELFTEST)/flipped_macro.def)
+	@$(CASES) move-south-pin $(PLACED_DEF) $(SELFTEST)/pin_west_channel.def --lef $(CHECKS_LEF)
+	$(call expect_failure,pin_west_channel,pins south,check-floorplan PLACED_DEF=$(SELFTEST)/pin_west_channel.def)
+	@$(CASES) east-pin $(PLACED_DEF) $(SELFTEST)/pin_east.def
+	$(call expect_failure,pin_east,pins east,check-floorplan PLACED_DEF=$(SELFTEST)/pin_east.def)
+	@$(CASES) top-layer $(FLOW_SETTINGS) $(SELFTEST)/flow_m8
+	$(call expect_failure,flow_m8,signal layers in the flow,check-floorplan FLOW_SETTINGS=$(SELFTEST)/flow_m8)
+
+else
+
 selftest-floorplan:
 	@mkdir -p $(SELFTEST)
 	@$(CASES) turn-macro $(PLACED_DEF) $(SELFTEST)/turned_macro.def
@@ -129,6 +149,8 @@ selftest-floorplan:
 	$(call expect_failure,pin_south,pins west,check-floorplan PLACED_DEF=$(SELFTEST)/pin_south.def)
 	@$(CASES) top-layer $(FLOW_SETTINGS) $(SELFTEST)/flow_m8
 	$(call expect_failure,flow_m8,signal layers in the flow,check-floorplan FLOW_SETTINGS=$(SELFTEST)/flow_m8)
+
+endif
 
 selftest-utilization:
 	@mkdir -p $(SELFTEST)
