@@ -11,6 +11,11 @@ unexport CORE_WIDTH CORE_HEIGHT
 export MACRO_ARRANGEMENT = south_row
 export MACRO_CHANNEL_WIDTH = 12.0
 
+# placement: each ingress skid's registers in a box of their own, the south
+# skids at mid-width above the macro row; without them every skid entry's
+# clock gate group spread over 55 to 64 um (run 30w)
+export SKID_BOXES = 1
+
 # pins by side, in order along each edge (west to east, south to north)
 export PIN_LIST =
 export PINS_SOUTH = net_in_* app_in_* tmr_in_*
