@@ -640,6 +640,7 @@ signoff-checks: build-b build-f build-w
 	$(MAKE) --no-print-directory checks checks-selftest checks-b xor xor-selftest bstep-equiv handoff-check handoff-check-b
 	$(MAKE) --no-print-directory grade-sources-check grade-sources-selftest checks-f pins-f-selftest handoff-check-f
 	$(MAKE) --no-print-directory derivative-sources-check derivative-sources-selftest checks-w pins-w-selftest handoff-check-w
+	$(MAKE) --no-print-directory GRADE=w selftest-floorplan
 	$(MAKE) --no-print-directory path-classes-selftest memory-monitor-selftest
 
 # Supply feed sensitivity: the static drop with the chip feeding every other

@@ -13,7 +13,8 @@ full layout, again by working cases through it. DR-28 to DR-34 come from a revie
 the B-step's section of the specification by a reviewer who saw only the requirements
 and that section. DR-35 and DR-36 were found by the bench cases that closed the
 last gaps of verification. DR-37 was found by the B-step's metal change. R-5 to R-8 come
-from the review of release 1.0, and R-9 to R-14 from the review of release 1.1. DR-38 to
+from the review of release 1.0, R-9 to R-14 from the review of release 1.1, and R-15 to
+R-17 from the review of release 1.2. DR-38 to
 DR-42 come from a review of the clock gates added after freeze for release 1.1, by a
 reviewer who had no part in them and was given the requirements, the specification and
 the change. They have one row for each group of gates, and a row of severity none states
@@ -523,8 +524,8 @@ but no target is missed.
      - high
      - The arbiters and grant registers stay inside slot control. Only the final issue
        stage, the flow id and the output registers stand under the north edge.
-     - grant-loop class at placement (run 30w, 119.8 um of wire) and after routing
-       (run 30w)
+     - grant-loop class at placement (run 30w, +59.2 ps, 119.8 um of wire) and after
+       routing (run 31w, +26.3 ps, 175.3 um)
    * - 45
      - A derivative with both B-step changes always on and its hook ties removed has no
        A-step behaviour, and a rejected or changed threshold would need new base masks,
@@ -658,6 +659,42 @@ but no target is missed.
        checks give byte-identical outputs on run 26's data.
      - ``duplicates`` (45 pairs after the change); the A-step rebuilt in the clean
        checkout of release 1.2 gives release 1.1's sign-off figures
+   * - R-15
+     - ``make signoff`` with two sign-off runs at a time has never run end to end, and
+       release 1.2's clean-checkout run ended SIGNOFF FAIL on ``evs`` when a routing
+       check was killed out of memory.
+     - medium
+     - The A-step's sign-off run was measured beside a memory monitor: 20.1 GiB at its
+       peak, 8.6 GiB of it one routing rule run, in 59 minutes. Two runs side by side
+       would leave about 5 GiB of the machine's 47 GiB, so ``make signoff`` runs the
+       four levels' sign-off runs one at a time and builds the next level and runs the
+       project's checks beside them. The monitor records every run's wall time and
+       peak.
+     - *Runs*, record "Memory of the sign-off runs"; ``make memory-monitor-selftest``;
+       the release run of 1.3, one ``make signoff`` of all four levels from a clean
+       checkout
+   * - R-16
+     - The path classes overlap. In run 28f "ports in" and "clock gate enables" show
+       the same path, so no path that is only a port path is shown.
+     - low
+     - Each class reports its own worst path, that of its class alone, and a line under
+       it names the other classes where the class's worst path is shared. A pattern
+       that matches nothing stops the report.
+     - *Runs*, record "Path classes that share a path"; ``make path-classes-selftest``; the
+       classes of runs 28f, 26, 30w and 31w
+   * - R-17
+     - The grade's ``clk`` tree has 271 more buffers than release 1.1's with the same
+       settings, which costs 1.0 mW of its 1.55 mW margin, and the cause was not
+       traced.
+     - low
+     - Traced to the grade's placement, which splits 28 clock gate groups over two
+       clumps, each then taking two or three buffer levels below its gate. The period
+       does not enter the tree builder's targets. ``make clock-groups`` reports each
+       gate's register span and tree. ``evs_f`` is unchanged. In ``evs_w`` every skid
+       entry's group was split, and the skids' registers now stand in boxes of their
+       own, which takes the tree from 1,353 to 809 buffers.
+     - *Runs*, records "Clock tree of the 900 MHz grade" and "Closure of the 2:1
+       derivative"
 
 The review also recomputed these figures and found that they hold.
 

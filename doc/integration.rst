@@ -325,6 +325,93 @@ The power budget of the grade is 62.0 mW in the workload, with the macro estimat
 scaled to 3.375 mW for each 256x64 macro and 2.25 mW for the two-port. Its static drop
 is held to 2% per rail with the same supply feed.
 
+2:1 derivative
+--------------
+
+``evs_w`` is the A-step for a socket twice as wide as it is tall, a flat hard macro of
+248.940 x 123.660 um. The parser and host queues abut its south edge and the event
+processors its north edge. Its function, clocks, constraints, port budgets, supply and
+routing layers are the A-step's, and only its outline, pins and layout differ, so the
+sections above hold for it except where this one says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span (um)
+   * - south
+     - network, application and timer ingress
+     - 129
+     - M5
+     - x 117.756 to 131.196
+   * - north
+     - the four issue ports and feedback ingress
+     - 211
+     - M5
+     - x 113.580 to 135.276
+   * - west
+     - register port, clocks, resets, ``scan_en`` and 16 scan pairs
+     - 143
+     - M4
+     - y 54.972 to 68.604
+   * - east
+     - none
+     - 0
+     -
+     -
+
+The pin list is ``doc/pins_w.txt``, written from the final layout by ``make
+pins-w-list``, and ``make pins-w`` fails on any difference from it. The south pins
+stand in the middle channel of the macro row, between the two banks' network macros,
+and the ports of each side go in a fixed order on every other track: on the south edge
+network, application and timer from west to east, on the north edge the network and
+application issue ports, feedback ingress, and the timer and feedback issue ports, and
+on the west edge the register port's address and write channels, ``clk``, ``ctl_clk``,
+``rst_n`` and ``ctl_rst_n`` at y = 61.308 to 61.596 um, the response and read channels,
+and the scan pins. Each bus is in index order along its edge.
+
+Both clocks enter at mid-height on the west edge, and the ``clk`` tree spans the
+width. Its trees, nominal at each corner (``make checks-w`` on run 31w), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - slow corner
+     - fast corner
+   * - ``clk``
+     - 251 to 293 ps
+     - 160 to 186 ps
+   * - ``ctl_clk``
+     - 316 to 340 ps
+     - 176 to 186 ps
+
+The supply pins are 41 M9 straps of each net, 1.6 um wide and 6 um apart, running
+south to north over the full height, with the first VSS strap centred at x = 3.0 um and
+the first VDD strap at 5.6 um. The chip feeds each rail in rows across the block, 50 um
+apart, VDD at y = 25 and 75 um and VSS at 50 and 100 um, and every row must meet every
+strap of its net. That is the feed of the derivative's static drop analysis. Every
+abstract shape lies inside the outline, so a neighbour can abut any edge.
+
+The derivative keeps the A-step's ECO hooks (the refill-first select of each of the
+eight backlog arbiters and ``STATUS[31]``, each held low by a kept tie cell) and its
+spares, so that the
+B-step's two changes can reach it by a metal-only change, as they reach the A-step.
+The spares are the A-step's 63 clusters and four register-block flops, 824 cells.
+Along every macro pin edge a cluster stands every 12 um in y, so the clusters nearest
+each backlog arbiter are in its macro's channel, and the four flops for the stall flag
+stand by the register block at the west end. A B-step of the derivative would route
+its changes on the derivative's own layout. None has been made.
+
+``make views GRADE=w`` builds the derivative's views in ``build/flow_w/views``, with
+the same files as the A-step's, and ``make handoff-check-w`` reads them back against
+``doc/pins_w.txt``.
+
 Hand-off views
 --------------
 

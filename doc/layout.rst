@@ -38,7 +38,7 @@ and only its cells and wires differ.
 .. image:: layout_w.png
    :alt: routed layout of the 2:1 derivative evs_w
 
-The 2:1 derivative ``evs_w`` (run 30w), drawn by ``make pictures-w``. The eight backlog
+The 2:1 derivative ``evs_w`` (run 31w), drawn by ``make pictures-w``. The eight backlog
 macros stand along the south edge in four back-to-back pairs, bank 0 in the west half
 and bank 1 in the east half, with the counts macro on the pair west of the middle. The
 south ingress pins enter in the middle channel, the issue and feedback pins at

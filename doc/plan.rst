@@ -1605,8 +1605,15 @@ are again the 2.7 um strips along each backlog macro's pin edge.
 Logic and pins
 ~~~~~~~~~~~~~~
 
-The logic is not fenced. Given the macro row and the pins, the timing-driven placer puts
-the units where the data flow asks (run 30w, medians of each unit's cells):
+The logic is not fenced, except the ingress skids. Left to the placer in run 30w, each
+skid entry's registers spread over 55 to 64 um, part of them by the south pins at the
+bottom of the middle channel and part by the lookups 42 um higher, and every entry's
+clock gate took two or three buffer levels below it (*Runs*, record "Closure of the 2:1
+derivative"). Each skid's registers therefore get a box of their own at half density,
+13.7 x 14 um: the three south skids side by side at mid-width just above the macro row,
+the feedback skid at mid-width 14 um below the north edge (``SKID_BOXES``). The boxes
+hold only registers, so the logic around them places freely. With them the placer puts
+the units where the data flow asks (run 31w, medians of each unit's registers):
 
 .. list-table::
    :header-rows: 1
@@ -1615,26 +1622,26 @@ the units where the data flow asks (run 30w, medians of each unit's cells):
    * - unit
      - x, y (um)
      - why there
-   * - skids and lookups of the south ports
-     - 116 to 134, 46 to 53
-     - at mid-width just above the macro row, above the south pins
+   * - skids of the south ports
+     - 110 to 137, 50
+     - in their boxes at mid-width just above the macro row, over the south pins
    * - feedback skid
-     - 127, 84
-     - between the north pins and slot control
+     - 124, 102
+     - in its box between the north pins and slot control
    * - slot control with its arbiters
-     - 107, 86 (arbiters 87, 109)
+     - 109, 87 (arbiters 94, 118)
      - the middle of the band, so the grant loop stays short
    * - head banks
-     - 65, 46 and 174, 48
+     - 66, 49 and 171, 47
      - each above its bank's macros, against slot control
    * - issue stage and output registers
-     - 126, 100 to 116
+     - 129, 109 to 122
      - under the north pins at mid-width
    * - swap control
-     - 161, 96
+     - 167, 94
      - spread over the upper band, beside slot control
    * - register block, counters
-     - 4, 65 and 23, 72
+     - 4, 64 and 23, 71
      - the west end, beside their pins
 
 The 129 south pins (network, application and timer ingress) stand in the middle channel
@@ -1658,7 +1665,7 @@ down its middle. The other 26 stand in three rows over the band above the macro 
 (9, 8 and 9 clusters at 0.22, 0.54 and 0.86 of its height, the outer ones 0.4 of the
 row's pitch in from the edges), which reached every point within 18.9 um before
 legalization. Placed, the farthest core point is 18.9 um from a spare gate and 19.3 um
-from a spare flop (run 30w).
+from a spare flop (run 31w, ``make checks-w``).
 
 The grid is the 5:1 block's, ``flow/pdn.tcl`` unchanged. Over the macro row only M5 and
 up cross the macros, and the macro grid brings M5 to M7 down to their M4 supply pins.

@@ -254,6 +254,26 @@ spares 0.65% and 0.50% with reach 19.0 and 19.5 um, chains of 770 to 771 flops
 shifted through, ``clk`` skew 48.4 ps and insertion 330.5 ps at the slow corner, no
 control output unknown after reset, and 483 pins and 78 straps equal to the list.
 
+The 2:1 derivative takes the same scripts with ``make checks-w``, on its own layout,
+with the A-step's clock budgets. The floorplan check reads the level's settings over
+the common ones and, for the macro row of ``MACRO_ARRANGEMENT = south_row``, holds a
+2:1 die and core within 1%, a die of at most 30,909 um2, the south pins inside the
+middle channel, the north pins centred at mid-width, no pin on the east edge, backlog
+macros in R0 or MY only, flush with the south edge in four touching back-to-back pairs,
+bank 0 west and bank 1 east, and every pin edge facing a channel of at least 9.4 um
+(the register strip, its keep-out and 139 wires at two tracks over M3 and M5). CI runs
+it on the floorplan alone (``CHECK_STAGE=floorplan``), where the three chain items
+are left for the placed design and a line names them. ``make GRADE=w
+selftest-floorplan`` shows it failing on a macro turned to FS, a south pin moved into an
+edge channel and a pin moved to the east edge, each on its own item. ``make pins-w``
+and ``make derivative-sources-check`` hold the pin list and the generated sign-off
+configuration to the layout, and their self-tests fail on ``clk`` moved by one track,
+on straps moved by one pitch and on a source edited by hand. On run 31w every check
+passed: SLVT 1.3%, spares 0.67% and 0.51% with reach 18.9 and 19.3 um, chains of 770
+to 771 flops shifted through, ``clk`` skew 42.1 ps and insertion 292.5 ps at the slow
+corner, no control output unknown after reset, and 483 pins and 246 strap lines equal
+to the list.
+
 B-step test plan
 ----------------
 

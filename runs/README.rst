@@ -41,6 +41,9 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 26b    metal ECO     +2.9   0    +10.6  0         0      9,331      `release-1.1.rst`_
 27f    final         +21.9  0    +5.5   0         0      9,465      `grade-closure.rst`_
 28f    final         +23.6  0    +11.2  0         0      9,492      `grade-closure.rst`_
+29w    final         +23.8  0    +11.0  0         0      9,325      `derivative-closure.rst`_
+30w    final         +22.2  0    +10.8  0         0      9,340      `derivative-closure.rst`_
+31w    final         +20.6  0    +10.8  0         0      9,250      `derivative-closure.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
@@ -68,7 +71,12 @@ the A-step of release 1.1, and row 26b its B-step, the metal change with the spa
 flop choice of commit d91a366. Rows 27f and 28f are the 900 MHz grade ``evs_f``
 (`grade-closure.rst`_), the release 1.1 RTL synthesized and laid out at 1.111 ns in
 build/flow_f, with the same floorplan and pins. Run 28f is the grade of release 1.2,
-and `breakdown-grade.rst`_ sets its power and buffers beside run 26's.
+and `breakdown-grade.rst`_ sets its power and buffers beside run 26's. Rows 29w to
+31w are the 2:1 derivative ``evs_w`` (`derivative-closure.rst`_), the A-step's netlist
+in its own outline in build/flow_w: run 29w the first pass, run 30w with the spare
+clusters moved, and run 31w with the ingress skids' registers in boxes of their own,
+the layout of release 1.3. `breakdown-w.rst`_ sets run 31w's power and buffers beside
+run 26's.
 
 The record `mutant29.rst`_ is of a check rather than a layout: it shows that the
 sign-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
@@ -81,7 +89,8 @@ in `power-swap.rst`_. `path-classes.rst`_ gives each path class of runs 26 and 2
 its own worst path, where two classes had shown the same one. `grade-clock-tree.rst`_
 traces the 271 more clk tree buffers of run 28f against run 26 to the placement of
 the grade's netlist, with clock tree stage trials on swapped placements, periods and
-seeds that are not numbered runs.
+seeds that are not numbered runs. `signoff-memory.rst`_ gives the peak memory and
+wall time of the sign-off runs, from which ``make signoff`` runs one at a time.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -103,3 +112,6 @@ seeds that are not numbered runs.
 .. _power-swap.rst: power-swap.rst
 .. _path-classes.rst: path-classes.rst
 .. _grade-clock-tree.rst: grade-clock-tree.rst
+.. _derivative-closure.rst: derivative-closure.rst
+.. _breakdown-w.rst: breakdown-w.rst
+.. _signoff-memory.rst: signoff-memory.rst

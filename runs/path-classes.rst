@@ -126,11 +126,15 @@ A report took 8 to 23 s and at most 1.8 GB, against 5 to 14 s and 1.3 GB before.
 Not run
 -------
 
-The derivative ``evs_w`` has no layout yet, so the report has not run on it. Neither
-has it run on the B-step, nor on run 27f, whose tree and global columns in
-`grade-closure.rst`_ come from the earlier report. ``make path-classes`` itself was
-not run, since its databases lie in the clean checkout's build folder. ``make
-path-classes-selftest`` was run with ``CLASS_SELFTEST_DB`` set to run 28f's placed
-database there, and ``make signoff`` does not run it.
+The report has not run on the B-step, nor on run 27f, whose tree and global columns
+in `grade-closure.rst`_ come from the earlier report. On the grade and run 26 it ran
+with the environment of ``make path-classes``, on the clean checkout's databases.
+``make path-classes-selftest`` was run with ``CLASS_SELFTEST_DB`` set to run 28f's
+placed database there, and ``make signoff`` now runs it.
+
+Later, ``make GRADE=w path-classes`` gave the classes of the 2:1 derivative's runs
+30w and 31w at placement and after routing, which `derivative-closure.rst`_ sets
+beside run 26's. In none of them did a class's worst path fall into a second class.
 
 .. _grade-closure.rst: grade-closure.rst
+.. _derivative-closure.rst: derivative-closure.rst
