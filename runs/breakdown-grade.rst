@@ -40,7 +40,8 @@ Of the 7.2 mW, 4.7 mW are the macros, whose estimate and views scale with the cl
 and most of the rest is the 12.5% on the cells' switching. The clock tree is the one
 group that grew beyond the clock: the builder made 1,536 buffers and 11 levels for
 ``clk`` on the grade's placement (34,273 um of wire), against 1,265 and 10 on run 26's
-(29,177 um), with the same settings. We did not trace why. The grade's 60.45 mW
+(29,177 um), with the same settings. The cause, traced later, is the grade's placement,
+which splits 28 clock gate groups (`grade-clock-tree.rst`_). The grade's 60.45 mW
 leaves 1.55 mW against its envelope of 62.0 mW. Leakage stays at 0.036 mW in the cells.
 
 Hold and repair buffers
@@ -72,3 +73,4 @@ layout) against 1,654, by the same causes: slew on 535 nets, setup on 481, and
 capacitance or wire length on the rest.
 
 .. _grade-closure.rst: grade-closure.rst
+.. _grade-clock-tree.rst: grade-clock-tree.rst

@@ -7,8 +7,8 @@ signoff`` started three sign-off runs side by side at five threads, and the kern
 killed a routing rule run of ``evs`` when the machine ran out of memory
 (``release-1.2.rst``). We measured one run so that ``make signoff`` of release 1.3
 can take its concurrency from figures rather than from that failure. Only ``evs`` was
-measured. The figures of ``evs_b``, ``evs_f`` and ``evs_w`` will come from the release
-run of 1.3.
+measured first, and the derivative's record run later, with the same monitor. The
+figures of ``evs_b`` and ``evs_f`` will come from the release run of 1.3.
 
 How we measured
 ---------------
@@ -52,7 +52,9 @@ level      wall time     peak memory  check at the peak                         
                                       (8.6 GiB)
 ``evs_b``  release run   release run  release run                               release run
 ``evs_f``  release run   release run  release run                               release run
-``evs_w``  release run   release run  release run                               release run
+``evs_w``  51 min 13 s   20.5 GiB     timing audits, equivalence and grid side  26.4 GiB
+                                      by side, 9 minutes in (largest process
+                                      3.0 GiB); 17.3 GiB in ``routing``
 =========  ============  ===========  ========================================  ============
 
 The peak came in the last sample before the routing check's rule run on tile 17
@@ -94,13 +96,32 @@ routing rule run, and that for a peak measured on ``evs`` alone, while ``evs_f``
 the new floorplan of ``evs_w`` may need more. We conclude that ``make signoff`` should
 run one sign-off run at a time at six threads, which leaves about 25 GiB free. The
 cost is time: four runs of about an hour each follow one another, where two at a time
-would take about two hours. The ``signoff`` target is unchanged so far and still
-starts two runs at a time.
+would take about two hours. The ``signoff`` target now runs them one at a time, and
+builds the next level and runs the project's checks beside each run.
+
+The derivative
+--------------
+
+The record run of ``evs_w`` on run 31w went the same way, beside the monitor::
+
+  python3 flow/memory_monitor.py build/memory-w31.log --config signoff/evs_w.toml &
+  signoff run signoff/evs_w.toml -j 6 --out build/so-w31 --record
+
+  SIGNOFF PASS evs_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  run signoff/evs_w.toml: first seen 2026-12-21 10:44:06, last seen 2026-12-21 11:35:19,
+    wall 3073 s, peak 20951 MiB at 2026-12-21 10:53:13, largest descendant openroad.bin 3028 MiB
+
+Its peak, 20.5 GiB, came nine minutes in, while the timing audits, the equivalence and
+the grid check ran side by side, and no single process held more than 3.0 GiB. Its
+routing check, on the shorter rows of the 2:1 outline, peaked at 17.3 GiB for the
+run. Both levels thus need about 20 GiB, and the conclusion above stands: one run at
+a time, as ``make signoff`` now does. The derivative's run shared the machine too,
+with the project's checks and a CI run, and at its peak the machine used 26.4 GiB.
 
 Not measured
 ------------
 
-The levels ``evs_b``, ``evs_f`` and ``evs_w`` were not run. The build stages before
+The levels ``evs_b`` and ``evs_f`` were not run. The build stages before
 sign-off and the project's own checks were not watched. No run at fewer than six
 threads was made, so we do not know how much of the 11.5 GiB beside the routing rule
 run a lower thread count would save. A process that lives less than 2 s between two

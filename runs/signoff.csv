@@ -73,16 +73,16 @@ evs_w,bench_peak_issues,4
 evs_w,bench_sustained_rate,3.56
 evs_w,bench_workload_end_ns,4108
 evs_w,bench_workload_start_ns,1108
-evs_w,cell_area_um2,9339.61
+evs_w,cell_area_um2,9249.95
 evs_w,core_area_um2,30649.5
 evs_w,die_area_um2,30783.9
 evs_w,excepted_endpoints,8
 evs_w,exceptions,10
-evs_w,hold_slack_ns,0.00989
+evs_w,hold_slack_ns,0.009401
 evs_w,max_delays_ns,13.75
 evs_w,period_ns,1.25
-evs_w,power_mw,53.391
-evs_w,setup_slack_ns,0.038633
+evs_w,power_mw,53.2444
+evs_w,setup_slack_ns,0.035196
 evs_w,synth_cells,50529
 evs_w,timed_endpoints,51696
-evs_w,wire_length_um,473647
+evs_w,wire_length_um,507510
