@@ -170,4 +170,77 @@ count stays level and the final slack is 1.6 ps lower. We keep the boxes, since 
 put the skids where the specification places them, halve the tree and lower the
 power, at no cost in cells.
 
+Sign-off
+--------
+
+``signoff run signoff/evs_w.toml -j 6 --out build/so-w31 --record`` on run 31w, at
+commit 7528128, with the memory monitor beside it (`signoff-memory.rst`_)::
+
+  SIGNOFF PASS evs_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: die_area_um2=30784 cell_area_um2=9249.9 wire_length_um=5.0751e+05
+    power_mw=53.244 setup_slack_ns=0.035196 hold_slack_ns=0.009401
+  ir: VDD 1.10 %, VSS 1.02 % (7.7 mV); clock skew 26.0 ps; port registers 10.4 ps
+
+Run 30w had passed the same way (setup +38.6 ps, hold +9.9 ps, 53.39 mW). Its record
+was replaced by run 31w's. The worst paths of run 31w's run, by ``make signoff-paths
+SIGNOFF_PATHS_RUN=build/so-w31``::
+
+  worst setup path, func at SS (timing/func/SS/setup.rpt), slack +35.2 ps
+
+    Startpoint: u_swap.age_q[385]$_SDFFE_PP0P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_swap.group_max_q[109]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+
+    Fanout       Cap      Slew     Delay      Time   Description
+                                  0.0000    0.0000   clock clk (rise edge)
+        ...
+                        0.0205    0.0013    0.3154 ^ u_swap.age_q[385]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+         6    3.2077    0.0588    0.1060    0.4213 v u_swap.age_q[385]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+        ...
+                        0.0230    0.0001    1.4419 ^ u_swap.group_max_q[109]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                            1.4419   data arrival time
+                                  1.2500    1.2500   clock clk (rise edge)
+        ...
+                        0.0192    0.0010    1.5222 ^ u_swap.group_max_q[109]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -0.0380    1.4842   clock uncertainty
+                                  0.0295    1.5137   clock reconvergence pessimism
+                                 -0.0366    1.4771   library setup time
+                                            1.4771   data required time
+        ...
+                                            0.0352   slack (MET)
+
+  worst hold path, func at FF (timing/func/FF/hold.rpt), slack +9.4 ps
+
+    Startpoint: u_regs.s_axil_rdata[13]$_DFFE_PP_
+                (rising edge-triggered flip-flop clocked by ctl_clk)
+    Endpoint: u_regs.s_axil_rdata[15]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by ctl_clk)
+    Path Group: ctl_clk
+    Path Type: min
+
+    Fanout       Cap      Slew     Delay      Time   Description
+                                  0.0000    0.0000   clock ctl_clk (rise edge)
+        ...
+                        0.0071    0.0005    0.1708 ^ u_regs.s_axil_rdata[13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.2962    0.0165    0.0350    0.2058 v u_regs.s_axil_rdata[13]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        ...
+                        0.0101    0.0000    0.2607 v u_regs.s_axil_rdata[15]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+                                            0.2607   data arrival time
+                                  0.0000    0.0000   clock ctl_clk (rise edge)
+        ...
+                        0.0078    0.0007    0.1934 ^ u_regs.s_axil_rdata[15]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.0750    0.2684   clock uncertainty
+                                 -0.0225    0.2460   clock reconvergence pessimism
+                                  0.0054    0.2513   library hold time
+                                            0.2513   data required time
+        ...
+                                            0.0094   slack (MET)
+
+The worst setup path is the wait-age compare of the path classes, and the worst hold
+path a scan input of the register block in functional mode, as in the 5:1 block.
+
 .. _grade-clock-tree.rst: grade-clock-tree.rst
+.. _signoff-memory.rst: signoff-memory.rst
