@@ -715,15 +715,20 @@ GRADE_PINS := build/flow_f/pins.txt
 PINS_REFERENCE ?= doc/pins.txt
 
 .PHONY: pins-f pins-f-selftest
-pins-f:
-	@$(MAKE) --no-print-directory GRADE=f final
-	@PIN_OUT=$(GRADE_PINS) PIN_THREADS=$(VIEW_THREADS) FLOW_IN=build/flow_f/final/evs.odb \
-	  $(LAYOUT_RUN) flow/pin_order.tcl > build/flow_f/pin_order.log 2>&1 || { tail -5 build/flow_f/pin_order.log; exit 1; }
-	@if cmp -s $(PINS_REFERENCE) $(GRADE_PINS); then \
-	  echo "pins-f: $$(grep -c '^[a-z]' $(GRADE_PINS)) lines equal to $(PINS_REFERENCE)  PASS"; \
+# pin_list_compare NAME, GRADE, LIST, REFERENCE, PIN_ORDER VARIABLES, LEVEL'S NAME
+define pin_list_compare
+	@$(MAKE) --no-print-directory GRADE=$(2) final
+	@PIN_OUT=$(3) $(5) PIN_THREADS=$(VIEW_THREADS) FLOW_IN=build/flow_$(2)/final/evs.odb \
+	  $(LAYOUT_RUN) flow/pin_order.tcl > build/flow_$(2)/pin_order.log 2>&1 || { tail -5 build/flow_$(2)/pin_order.log; exit 1; }
+	@if cmp -s $(4) $(3); then \
+	  echo "$(1): $$(grep -c '^[a-z]' $(3)) lines equal to $(4)  PASS"; \
 	else \
-	  diff $(PINS_REFERENCE) $(GRADE_PINS) | head -10; echo "pins-f: the grade's pins differ from $(PINS_REFERENCE)  FAIL"; exit 1; \
+	  diff $(4) $(3) | head -10; echo "$(1): $(6) pins differ from $(4)  FAIL"; exit 1; \
 	fi
+endef
+
+pins-f:
+	$(call pin_list_compare,pins-f,f,$(GRADE_PINS),$(PINS_REFERENCE),,the grade's)
 
 # The comparison must fail against a list with one pin moved by one track.
 pins-f-selftest:

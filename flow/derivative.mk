@@ -59,14 +59,7 @@ pins-w-list:
 	@tail -1 build/flow_w/pin_order.log
 
 pins-w:
-	@$(MAKE) --no-print-directory GRADE=w final
-	@PIN_OUT=$(DERIVATIVE_PINS) PIN_LEVEL=evs_w PIN_TARGET="make pins-w-list" PIN_THREADS=$(VIEW_THREADS) FLOW_IN=build/flow_w/final/evs.odb \
-	  $(LAYOUT_RUN) flow/pin_order.tcl > build/flow_w/pin_order.log 2>&1 || { tail -5 build/flow_w/pin_order.log; exit 1; }
-	@if cmp -s $(PINS_W_REFERENCE) $(DERIVATIVE_PINS); then \
-	  echo "pins-w: $$(grep -c '^[a-z]' $(DERIVATIVE_PINS)) lines equal to $(PINS_W_REFERENCE)  PASS"; \
-	else \
-	  diff $(PINS_W_REFERENCE) $(DERIVATIVE_PINS) | head -10; echo "pins-w: the derivative's pins differ from $(PINS_W_REFERENCE)  FAIL"; exit 1; \
-	fi
+	$(call pin_list_compare,pins-w,w,$(DERIVATIVE_PINS),$(PINS_W_REFERENCE),PIN_LEVEL=evs_w PIN_TARGET="make pins-w-list",the derivative's)
 
 # The comparison must fail against a list with one pin moved by one track.
 pins-w-selftest:

@@ -39,10 +39,7 @@ proc region_fill {group prefix} {
 # go in a 2.7 um strip along its pin edge, the height of the macro: one or two
 # flops a row, within 4 um of the pins. The pin edge is the side on which the
 # macro's signal pins lie, as placed.
-set backlog_width 2.7
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  set box [$inst getBBox]
+proc macro_pin_side {inst} {
   set pin_x 0.0
   set pin_count 0
   foreach iterm [$inst getITerms] {
@@ -56,8 +53,16 @@ foreach inst [$block getInsts] {
   if {!$pin_count} {
     error "region: no signal pin on [$inst getName]"
   }
+  set box [$inst getBBox]
+  expr {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}
+}
+
+set backlog_width 2.7
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set box [$inst getBBox]
   set prefix [string range [$inst getName] 0 [string first .u_backlog [$inst getName]]]
-  if {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2.0} {
+  if {[macro_pin_side $inst] eq "east"} {
     set x1 [expr {double([$box xMax]) / $dbu + 1.0}]
   } else {
     set x1 [expr {double([$box xMin]) / $dbu - 1.0 - $backlog_width}]

@@ -56,22 +56,7 @@ proc sites_west_column {core_width core_height} {
 # in the backlog strip or just off the counts macro's pins, so that points
 # over a back-to-back pair, 16.7 um from either pin edge, are within 20 um.
 # The rest of the release 1.0 count goes in rows over the band above the
-# macro row.
-proc macro_pin_side {inst} {
-  set pin_x 0.0
-  set pin_count 0
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      set pin_x [expr {$pin_x + $x}]
-      incr pin_count
-    }
-  }
-  set box [$inst getBBox]
-  expr {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}
-}
-
+# macro row. The macros' pin sides come from flow/regions.tcl, sourced before.
 proc sites_south_row {core_width core_height} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
