@@ -120,13 +120,11 @@ ci:
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_BUILD)/times.txt
 	$(call ci_step,signoff,signoff run signoff/evs.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff -j $(CI_THREADS))
-	$(call ci_step,signoff-b,$(MAKE) --no-print-directory bstep-sources && signoff run signoff/evs_b.toml --only $(CI_SIGNOFF_CHECKS_B) --out $(CI_BUILD)/signoff-b -j $(CI_THREADS))
-	$(call ci_step,signoff-f,$(MAKE) --no-print-directory grade-sources-check && signoff run signoff/evs_f.toml --only $(CI_SIGNOFF_CHECKS_F) --out $(CI_BUILD)/signoff-f -j $(CI_THREADS))
+	$(call ci_step,signoff-b-f,$(MAKE) --no-print-directory -j 2 -O ci-signoff-b ci-signoff-f)
 	$(call ci_step,place,$(MAKE) --no-print-directory place)
 	$(call ci_step,place-checks,$(MAKE) --no-print-directory place-checks)
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
-	$(call ci_step,early,signoff run signoff/evs.toml --early $(FLOW)/place/evs.def --out $(CI_BUILD)/early -j $(CI_THREADS))
-	$(call ci_step,early-f,$(MAKE) --no-print-directory GRADE=f synth && signoff run signoff/evs_f.toml --early build/flow_f/synth/evs.v --out $(CI_BUILD)/early-f -j $(CI_THREADS))
+	$(call ci_step,early-a-f,$(MAKE) --no-print-directory -j 2 -O ci-early ci-early-f)
 	$(call ci_step,check-floorplan,test -f checks/checks.mk && $(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,floorplan-w,$(MAKE) --no-print-directory GRADE=w floorplan)
 	$(call ci_step,check-floorplan-w,test -f checks/checks.mk && $(MAKE) --no-print-directory GRADE=w check-floorplan CHECK_STAGE=floorplan)
@@ -135,10 +133,26 @@ ci:
 	@cat $(CI_BUILD)/times.txt
 	@echo "ci: $$(wc -l < $(CI_BUILD)/times.txt) passed, 0 failed"
 
-# The derivative's two sign-off runs go side by side, four threads each, so
-# that CI stays within 25 minutes. The early run reads the A-step's netlist,
-# which GRADE=w synth copies.
-.PHONY: ci-signoff-w ci-early-w
+# Independent sign-off runs go side by side, four threads each, so that CI
+# stays within 25 minutes: the B-step's and the grade's, the A-step's and the
+# grade's early runs, and the derivative's two. The derivative's early run
+# reads the A-step's netlist, which GRADE=w synth copies.
+.PHONY: ci-signoff-b ci-signoff-f ci-early ci-early-f ci-signoff-w ci-early-w
+ci-signoff-b:
+	$(MAKE) --no-print-directory bstep-sources
+	signoff run signoff/evs_b.toml --only $(CI_SIGNOFF_CHECKS_B) --out $(CI_BUILD)/signoff-b -j $(CI_THREADS)
+
+ci-signoff-f:
+	$(MAKE) --no-print-directory grade-sources-check
+	signoff run signoff/evs_f.toml --only $(CI_SIGNOFF_CHECKS_F) --out $(CI_BUILD)/signoff-f -j $(CI_THREADS)
+
+ci-early:
+	signoff run signoff/evs.toml --early $(FLOW)/place/evs.def --out $(CI_BUILD)/early -j $(CI_THREADS)
+
+ci-early-f:
+	$(MAKE) --no-print-directory GRADE=f synth
+	signoff run signoff/evs_f.toml --early build/flow_f/synth/evs.v --out $(CI_BUILD)/early-f -j $(CI_THREADS)
+
 ci-signoff-w:
 	signoff run signoff/evs_w.toml --only $(CI_SIGNOFF_CHECKS_W) --out $(CI_BUILD)/signoff-w -j $(CI_THREADS)
 
