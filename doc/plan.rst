@@ -1536,9 +1536,9 @@ every s and r within 1% of 2:1 whose area could hold the cells with two end caps
 1,238 candidates, and builds them in order of area, each with its macros and taps, until
 one holds 47%. The 119th does: 4,610 sites by 458 rows, 248.940 x 123.660 um, 30,783.9
 um2, a ratio of 2.013. Its 3,763 taps take 109.7 um2, so the starting utilization is
-(8,339.1 + 166.8 + 109.7 + 5,852.0) / 30,783.9 = 47.00%. The outline of 4,600 sites
-by 460 rows that we first estimated (248.4 x 124.2 um, 30,851 um2) holds 47% too, but
-is 67 um2 larger. The derivative has 15% fewer taps than the 5:1 block (4,412), since
+(8,339.1 + 166.8 + 109.7 + 5,852.0) / 30,783.9 = 47.00%. That is 67 um2 less than
+the outline of 4,600 sites by 460 rows that we first estimated (248.4 x 124.2 um,
+30,851 um2), which the search never had to build. The derivative has 15% fewer taps than the 5:1 block (4,412), since
 its rows are longer.
 
 Macro row
@@ -1672,7 +1672,10 @@ up cross the macros, and the macro grid brings M5 to M7 down to their M4 supply 
 The chip feeds the block from bump rows 50 um apart for each rail, VDD rows at y = 25
 and 75 um and VSS rows halfway between, at 50 and 100 um, each meeting every M9 strap
 of its rail (41 a rail, 6 um apart). ``flow/derivative.py`` writes these sources into
-the derivative's sign-off configuration from the floorplan's straps.
+the derivative's sign-off configuration from the floorplan's straps. With only two rows
+a rail, the strip above the last VDD row (49 um) and below the first VSS row (50 um)
+hang on one row each. Sign-off reads 1.10% on VDD and 1.02% on VSS for run 31w,
+against 0.76% and 0.72% on the 5:1 block, within the 2% limit.
 
 Both clocks enter at mid-height on the west edge. The ``clk`` spine runs along the
 width, with its buffers a quarter of the width (62 um) apart, and the leaf clusters span
