@@ -358,3 +358,10 @@ flow of that slot that is not waiting in 196 of 3,030 swap commits over its twel
 runs, which reach 56 of the 512 pending bits, and never with flow 485 in slot 5
 (``make mutant29-reach``). A change of that bit's load, such as mutant 29, goes
 unseen there although the bench checks the waiting count that it breaks.
+
+For the 2:1 derivative, the floorplan check holds the outline to its aspect, its area
+cap and the utilization with the taps as placed, but not to being the smallest such
+outline. That rests on the floorplan's own search, whose log lists the candidates it
+built and the one it took. The derivative's pin order along each edge is fixed by its
+settings and compared with ``doc/pins_w.txt``, so a change of order in the settings
+fails ``make pins-w`` until the list is written again.
