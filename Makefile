@@ -610,10 +610,10 @@ SIGNOFF_THREADS := 6
 SIGNOFF_MEMORY := build/signoff-memory.log
 SIGNOFF_CONFIGS := signoff/evs.toml signoff/evs_b.toml signoff/evs_f.toml signoff/evs_w.toml
 
-# One sign-off run at a time. The A-step's run peaked at 20.1 GiB
-# (runs/signoff-memory.rst), so two side by side would leave about 5 GiB of the
-# machine's 47 GiB, less than one routing rule run takes, and three side by
-# side were killed in release 1.2. Each level's layout is built, and the
+# One sign-off run at a time. The four levels' runs peak at 19.5 to 24.0 GiB
+# (runs/signoff-memory.rst, release run of 1.3), so two side by side could meet
+# at the whole of the machine's 47 GiB, and three side by side were killed in
+# release 1.2. Each level's layout is built, and the
 # project's checks run, beside the sign-off run before them, two jobs at a
 # time. The memory monitor samples every run and ends its log with each run's
 # wall time and peak.

@@ -669,10 +669,12 @@ but no target is missed.
        would leave about 5 GiB of the machine's 47 GiB, so ``make signoff`` runs the
        four levels' sign-off runs one at a time and builds the next level and runs the
        project's checks beside them. The monitor records every run's wall time and
-       peak.
-     - *Runs*, record "Memory of the sign-off runs"; ``make memory-monitor-selftest``;
-       the release run of 1.3, one ``make signoff`` of all four levels from a clean
-       checkout
+       peak. The release run of 1.3, one ``make signoff SIGNOFF_FLAGS=--release`` from
+       a clean checkout of commit f4d96a9, ended SIGNOFF PASS on all four levels with
+       every project check passing in 3 hours 54 minutes; its runs peaked at 19.5 to
+       24.0 GiB and the machine at 27.6 GiB, which keeps one run at a time.
+     - *Runs*, records "Memory of the sign-off runs" and "Sign-off of release 1.3";
+       ``make memory-monitor-selftest``
    * - R-16
      - The path classes overlap. In run 28f "ports in" and "clock gate enables" show
        the same path, so no path that is only a port path is shown.

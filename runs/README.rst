@@ -91,6 +91,9 @@ traces the 271 more clk tree buffers of run 28f against run 26 to the placement 
 the grade's netlist, with clock tree stage trials on swapped placements, periods and
 seeds that are not numbered runs. `signoff-memory.rst`_ gives the peak memory and
 wall time of the sign-off runs, from which ``make signoff`` runs one at a time.
+`release-1.3.rst`_ records the release run of 1.3, one ``make signoff`` of all four
+levels from a clean checkout, with its byte for byte rebuilds of runs 26, 26b, 28f and
+31w and the worst paths of its sign-off runs.
 
 .. _place-backlog-strips.rst: place-backlog-strips.rst
 .. _place-west-gap.rst: place-west-gap.rst
@@ -115,3 +118,4 @@ wall time of the sign-off runs, from which ``make signoff`` runs one at a time.
 .. _derivative-closure.rst: derivative-closure.rst
 .. _breakdown-w.rst: breakdown-w.rst
 .. _signoff-memory.rst: signoff-memory.rst
+.. _release-1.3.rst: release-1.3.rst

@@ -1,14 +1,16 @@
 Memory of the sign-off runs
 ===========================
 
-A sign-off run of the A-step ``evs`` at six threads needs at most 20.1 GiB, and
-8.6 GiB of that is a single rule run of the routing check. In release 1.2, ``make
+A sign-off run at six threads needs 19.5 to 24.0 GiB: the A-step ``evs`` at most
+20.1 GiB, 8.6 GiB of that a single rule run of the routing check, and the B-step
+``evs_b`` the most, 24.0 GiB. In release 1.2, ``make
 signoff`` started three sign-off runs side by side at five threads, and the kernel
 killed a routing rule run of ``evs`` when the machine ran out of memory
 (``release-1.2.rst``). We measured one run so that ``make signoff`` of release 1.3
 can take its concurrency from figures rather than from that failure. Only ``evs`` was
 measured first, and the derivative's record run later, with the same monitor. The
-figures of ``evs_b`` and ``evs_f`` will come from the release run of 1.3.
+figures of ``evs_b`` and ``evs_f``, and of all four levels in one ``make signoff``, came
+from the release run of 1.3.
 
 How we measured
 ---------------
@@ -45,17 +47,28 @@ The monitor's summary::
 Figures
 -------
 
-=========  ============  ===========  ========================================  ============
-level      wall time     peak memory  check at the peak                         machine peak
-=========  ============  ===========  ========================================  ============
-``evs``    59 min 27 s   20.1 GiB     ``routing``, its rule run on tile 17      33.2 GiB
-                                      (8.6 GiB)
-``evs_b``  release run   release run  release run                               release run
-``evs_f``  release run   release run  release run                               release run
-``evs_w``  51 min 13 s   20.5 GiB     timing audits, equivalence and grid side  26.4 GiB
-                                      by side, 9 minutes in (largest process
-                                      3.0 GiB); 17.3 GiB in ``routing``
-=========  ============  ===========  ========================================  ============
+The first two rows are the runs measured on their own, the other four the release run
+of 1.3 (`release-1.3.rst`_), where ``make signoff`` ran the four levels one after
+another on a clean checkout. "Machine" is the machine's used memory at the run's peak,
+which includes whatever else ran then.
+
+=========  ================  ============  ===========  =========================================  ========
+level      run               wall time     peak memory  checks at the peak                         machine
+=========  ================  ============  ===========  =========================================  ========
+``evs``    alone             59 min 27 s   20.1 GiB     ``routing``, its rule run on tile 17       24.1 GiB
+                                                        (8.6 GiB)
+``evs_w``  record, run 31w   51 min 13 s   20.5 GiB     timing audits, equivalence and grid side   26.4 GiB
+                                                        by side, 9 minutes in (largest process
+                                                        3.0 GiB); 17.3 GiB in ``routing``
+``evs``    release 1.3       56 min 17 s   19.5 GiB     10 minutes in, before ``routing``'s rule   22.5 GiB
+                                                        runs (largest process 3.0 GiB)
+``evs_b``  release 1.3       60 min 7 s    24.0 GiB     7 minutes in, before ``routing``'s rule    27.6 GiB
+                                                        runs (largest process 2.9 GiB)
+``evs_f``  release 1.3       60 min 36 s   21.1 GiB     ``routing``, at the end of its rule run    21.7 GiB
+                                                        on tile 21-1 (9.0 GiB)
+``evs_w``  release 1.3       47 min 20 s   20.4 GiB     8 minutes in, before ``routing``'s rule    21.1 GiB
+                                                        runs (largest process 3.0 GiB)
+=========  ================  ============  ===========  =========================================  ========
 
 The peak came in the last sample before the routing check's rule run on tile 17
 ended. Two seconds later the sum had dropped by 8.5 GiB, from 20,558 to 11,870 MiB::
@@ -118,11 +131,53 @@ run. Both levels thus need about 20 GiB, and the conclusion above stands: one ru
 a time, as ``make signoff`` now does. The derivative's run shared the machine too,
 with the project's checks and a CI run, and at its peak the machine used 26.4 GiB.
 
+The release run of 1.3
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit f4d96a9 ran the
+four sign-off runs one after another at six threads, with the monitor started by the
+target itself (`release-1.3.rst`_). All four ended SIGNOFF PASS. The monitor's summary
+(``build/signoff-memory.log``)::
+
+  samples: 6745, memory as Pss
+  machine peak used: 28302 MiB at 2026-12-21 15:01:26
+  run signoff/evs.toml: first seen 2026-12-21 13:57:21, last seen 2026-12-21 14:53:38,
+    wall 3377 s, peak 19981 MiB at 2026-12-21 14:06:57, largest descendant openroad.bin 3065 MiB
+  run signoff/evs_b.toml: first seen 2026-12-21 14:54:02, last seen 2026-12-21 15:54:08,
+    wall 3607 s, peak 24612 MiB at 2026-12-21 15:01:26, largest descendant openroad.bin 3008 MiB
+  run signoff/evs_f.toml: first seen 2026-12-21 15:54:10, last seen 2026-12-21 16:54:47,
+    wall 3636 s, peak 21584 MiB at 2026-12-21 16:21:13, largest descendant openroad.bin 9245 MiB
+  run signoff/evs_w.toml: first seen 2026-12-21 16:54:49, last seen 2026-12-21 17:42:09,
+    wall 2840 s, peak 20917 MiB at 2026-12-21 17:02:49, largest descendant openroad.bin 3045 MiB
+
+The B-step's run is the largest, 24.0 GiB seven minutes in, when its early checks run
+side by side, before its routing rule runs. The monitor does not split the sum by
+check, so which of them added the 4.5 GiB over the A-step's early peak is not known;
+the B-step runs more bench cases than the A-step (the two refill-wait goals). The grade's peak came at the end of
+a routing rule run of 9.0 GiB, as the A-step's did when it was measured alone; in the
+release run the A-step's and the derivative's early peaks were higher than their
+routing rule runs. The same layout thus peaks in different checks from run to run, by
+about 0.6 GiB (20.1 and 19.5 GiB for ``evs``, 20.5 and 20.4 GiB for ``evs_w``).
+
+The machine's own peak, 27.6 GiB, came at the B-step's peak, while the release run's
+build of the derivative ran beside it and a rebuild of run 31w in another checkout
+(`release-1.3.rst`_) ran too. It left 19.6 GiB of the 47.2 GiB free.
+
+With these figures the choice stands. The two largest peaks, 24.0 and 21.1 GiB, with
+2 GiB in use, sum to 47.1 GiB: two runs side by side could take the whole machine if
+their peaks met. One run at a time leaves at least 21 GiB beside the largest run, which
+is room for the next level's build and the project's checks, as ``make signoff`` runs
+them. The four runs took 3 hours 45 minutes one after another, and the whole target 3
+hours 54 minutes.
+
 Not measured
 ------------
 
-The levels ``evs_b`` and ``evs_f`` were not run. The build stages before
-sign-off and the project's own checks were not watched. No run at fewer than six
-threads was made, so we do not know how much of the 11.5 GiB beside the routing rule
-run a lower thread count would save. A process that lives less than 2 s between two
-samples is missed. The other jobs on the machine may have lengthened the wall time.
+The build stages before sign-off and the project's own checks were not watched on
+their own; they only enter the machine's column. No run at other than six threads was
+made, so we do not know how much of a run's peak a lower thread count would save, or
+how much time a higher one would gain alone on the machine. A process that lives less
+than 2 s between two samples is missed. The other jobs on the machine may have
+lengthened the wall times.
+
+.. _release-1.3.rst: release-1.3.rst
