@@ -118,9 +118,12 @@ swap unit's candidate arbiter) and +9.8 ps, and ``evs_w`` +35.2 ps (``u_swap.age
 +9.4 ps (``u_regs.s_axil_rdata[13]`` to ``s_axil_rdata[15]``). The excerpts stand
 in ``signoff-paths-1.2.rst`` and ``derivative-closure.rst`` and are not repeated.
 
-Not run
--------
+Continuous integration and what was not run
+-------------------------------------------
 
-CI was not run again for this record: its last run, in a fresh clone of commit
-cb0dca9, passed in 22 minutes, and the commits since change only documents. No run of
-``make signoff`` at other thread counts or with two runs side by side was made.
+After the release run, ``.ci/run`` in a fresh clone of commit f4d96a9, with an empty
+home folder, passed its 11 steps in 1,319 s (22 minutes), on the machine with nothing
+else running.
+
+No run of ``make signoff`` at other thread counts or with two sign-off runs side by side
+was made.
