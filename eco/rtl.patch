@@ -1,7 +1,7 @@
 diff -ru a/rtl/evs.sv b/rtl/evs.sv
 --- a/rtl/evs.sv
 +++ b/rtl/evs.sv
-@@ -136,6 +136,7 @@
+@@ -131,6 +131,7 @@
    logic [TYPES-1:0] head_in_miss;
    logic [TYPES-1:0] head_full;
    logic [TYPES-1:0][2:0] occupancy;
@@ -9,7 +9,7 @@ diff -ru a/rtl/evs.sv b/rtl/evs.sv
    logic [TYPES-1:0] accepted_event;
    logic [TYPES-1:0] take;
    logic [TYPES-1:0] head_resident;
-@@ -167,6 +168,7 @@
+@@ -162,6 +163,7 @@
        .miss_full    (miss_full[t]),
        .resident     (head_resident[t]),
        .occupancy    (occupancy[t]),
@@ -17,7 +17,7 @@ diff -ru a/rtl/evs.sv b/rtl/evs.sv
        .accepted     (accepted_event[t])
      );
    end
-@@ -289,20 +291,15 @@
+@@ -284,20 +286,15 @@
  
    for (genvar b = 0; b < 2; b++) begin : g_backlog_bank
      for (genvar t = 0; t < TYPES; t++) begin : g_backlog_type
@@ -39,7 +39,7 @@ diff -ru a/rtl/evs.sv b/rtl/evs.sv
          .skid_occupancy  (occupancy[t]),
          .port_row        (head_flow[t][FLOW_W-1:1]),
          .port_field      (head_field[t]),
-@@ -406,15 +403,36 @@
+@@ -401,15 +398,36 @@
      .stalled     (stalled),
      .swaps       (swaps),
      .refills     (refills),
@@ -81,7 +81,7 @@ diff -ru a/rtl/evs.sv b/rtl/evs.sv
  
    evs_regs u_regs (
      .ctl_clk           (ctl_clk),
-@@ -447,6 +465,7 @@
+@@ -442,6 +460,7 @@
      .status_waiting    (status_waiting),
      .status_max_wait   (status_max_wait),
      .status_reserved   (status_reserved),
@@ -89,7 +89,6 @@ diff -ru a/rtl/evs.sv b/rtl/evs.sv
      .accepted          (accepted),
      .issued            (issued),
      .stalled           (stalled),
-Only in b2/rtl: evs.sv.orig
 diff -ru a/rtl/evs_counters.sv b/rtl/evs_counters.sv
 --- a/rtl/evs_counters.sv
 +++ b/rtl/evs_counters.sv

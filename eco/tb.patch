@@ -1033,7 +1033,7 @@
    endtask
  
    task automatic test_rst();
-@@ -2701,6 +3546,11 @@
+@@ -2730,6 +3575,11 @@
      drain(6000);
      check_counters();
      check_settled();

@@ -75,7 +75,6 @@ module evs
   // resets
   logic rst_n_sync;
   logic ctl_rst_n_sync;
-  logic clk_in_reset;
 
   evs_reset_sync u_reset_sync (
     .clk         (clk),
@@ -88,10 +87,6 @@ module evs
     .rst_n_async (ctl_rst_n),
     .rst_n_sync  (ctl_rst_n_sync)
   );
-
-  always_ff @(posedge clk) begin
-    clk_in_reset <= !rst_n_sync;
-  end
 
   // configuration, clk-domain copies beside slot control
   logic [3:0] cfg_enable;
@@ -420,7 +415,7 @@ module evs
     .ctl_clk           (ctl_clk),
     .ctl_rst_n         (ctl_rst_n_sync),
     .test_enable       (scan_en),
-    .clk_in_reset      (clk_in_reset),
+    .clk_in_reset      (!rst_n_sync),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
     .s_axil_awaddr     (s_axil_awaddr),

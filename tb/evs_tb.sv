@@ -658,7 +658,7 @@ module evs_tb;
     end
     if (ctl_in_reset(cycle) && (s_axil_bvalid || s_axil_rvalid))
       fail("bvalid or rvalid high while ctl_clk is in reset");
-    if ((ctl_in_reset(cycle) || (cycle >= rst_fall + CLK_RESET_DELAY + 2 && cycle <= rst_rise + 1))
+    if ((ctl_in_reset(cycle) || (cycle >= rst_fall + CLK_RESET_DELAY + 1 && cycle <= rst_rise + 1))
         && (s_axil_awready || s_axil_wready || s_axil_arready))
       fail("register port ready while a domain is in reset");
 
@@ -2662,6 +2662,35 @@ module evs_tb;
       register_check(ADDR_WAIT_LIMIT, 32'h0000_0040 + 32'(k), 32'h0000_FFFF);
       wait_ready(150);
     end
+
+    // a read and a write presented at each offset from 0 to 5 cycles after
+    // rst_n falls, at both ctl_clk phases: none may be taken once the clk
+    // domain is in reset, and each is answered
+    for (int k = 0; k < 24; k++) begin
+      cycles(20 + k % 2);
+      if (k < 12) begin
+        read_address = ADDR_LATENCY;
+        read_done = 1'b0;
+        read_from = cycle + 1 + k / 2;
+        read_wanted = 1'b1;
+      end else begin
+        write_address = ADDR_WAIT_LIMIT;
+        write_data = 32'h0000_0040 + 32'(k);
+        write_strobe = 4'hF;
+        write_done = 1'b0;
+        write_from = cycle + 1 + (k - 12) / 2;
+        write_wanted = 1'b1;
+      end
+      rst_request = 1'b1;
+      cycles(10);
+      rst_request = 1'b0;
+      if (k < 12) wait_read();
+      else wait_write();
+      read_from = 0;
+      write_from = 0;
+      wait_ready(150);
+    end
+    register_check(ADDR_WAIT_LIMIT, 32'h0000_0040 + 32'd23, 32'h0000_FFFF);
 
     // ctl_clk-domain reset in mid-traffic, with a read response owed
     register_write(ADDR_CTRL, 32'h0000_000E);
