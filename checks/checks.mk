@@ -36,13 +36,15 @@ CHECKS_LIBERTY := $(foreach vt,RVT LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
 SPARE_PATTERNS = $(foreach s,$(SPARES),'$(s)')
+MACRO_NETLIST ?= $(FINAL_NETLIST)
+MACRO_SDCS ?= $(SDC_FUNC)
 
-.PHONY: checks check-floorplan check-utilization check-scan check-clock check-scan-shift check-xcheck checks-selftest
+.PHONY: checks check-floorplan check-utilization check-scan check-clock check-scan-shift check-xcheck check-macros checks-selftest
 
 # The whole set runs on the routed design, whose wires the floorplan check
 # also holds to the signal layers.
 checks: ROUTED_DEF = $(FINAL_DEF)
-checks: check-floorplan check-utilization check-scan check-clock check-scan-shift check-xcheck
+checks: check-floorplan check-utilization check-scan check-clock check-scan-shift check-xcheck check-macros
 
 # Each check keeps the tools' output in a log and shows its own lines, and
 # the log's end when it fails.
@@ -71,6 +73,22 @@ check-clock:
 
 check-scan-shift:
 	$(call run_check,scan_shift,PLATFORM_DIR=$(PLATFORM_DIR) checks/scan_shift.sh $(FINAL_NETLIST) $(CHECKS_BUILD)/scan_shift $(CHECKS_THREADS))
+
+# The macros' setup and hold checks under the functional SDC, at each corner
+# in a session of its own; the two reports of each pin go to macro_checks.rpt.
+# In the shift mode scan_en holds the macro clock gates' test enable at 1, and
+# such a gate passes no edge in the timer of the layout tools, which then
+# times no macro input; the sign-off command times them.
+check-macros:
+	@mkdir -p $(CHECKS_BUILD); rm -f $(CHECKS_BUILD)/macro_checks.rpt; status=0; \
+	for sdc in $(MACRO_SDCS); do for corner in slow fast; do \
+	  log=$(CHECKS_BUILD)/macros_$$(basename $$sdc .sdc)_$$corner.log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NETLIST=$(MACRO_NETLIST) MACRO_SDC=$$sdc MACRO_CORNER=$$corner \
+	    MACRO_REPORT=$(CHECKS_BUILD)/macro_checks.rpt openroad -no_splash -threads $(CHECKS_THREADS) -exit checks/macro_checks.tcl \
+	    > $$log 2>&1 || status=1; \
+	  grep '^macros ' $$log; \
+	  grep -Eq '^macros [^ ]+ [a-z]+: (PASS|FAIL)' $$log || { tail -5 $$log; echo "macros $$(basename $$sdc .sdc) $$corner: no verdict  FAIL"; status=1; }; \
+	done; done; exit $$status
 
 # The four-state simulator's command line comes from tools/tools.mk. Kit
 # cells, in the RTL's wrappers or in the netlist, are modelled from Liberty.
@@ -107,7 +125,7 @@ CASES := python3 tests/cases/checks/make_cases.py
 
 # Where the routed design does not exist yet, as in CI, the cases can be
 # limited to those of the placed design: floorplan utilization scan.
-CHECKS_SELFTEST_CASES ?= floorplan utilization scan clock scan-shift xcheck
+CHECKS_SELFTEST_CASES ?= floorplan utilization scan clock scan-shift xcheck macros
 
 # expect_failure NAME, ITEM PATTERN, MAKE TARGET AND VARIABLES
 define expect_failure
@@ -123,7 +141,7 @@ endef
 checks-selftest: $(addprefix selftest-,$(CHECKS_SELFTEST_CASES))
 	@echo "checks-selftest: PASS ($(words $(CHECKS_SELFTEST_CASES)) checks seen to fail on bad inputs)"
 
-.PHONY: $(addprefix selftest-,floorplan utilization scan clock scan-shift xcheck)
+.PHONY: $(addprefix selftest-,floorplan utilization scan clock scan-shift xcheck macros)
 
 # The south row of the 2:1 derivative has its own cases.
 ifeq ($(MACRO_ARRANGEMENT),south_row)
@@ -178,3 +196,8 @@ selftest-xcheck:
 	@mkdir -p $(SELFTEST)
 	@$(CASES) open-output $(FINAL_NETLIST) $(SELFTEST)/open_bvalid.v --lef $(CHECKS_LEF)
 	$(call expect_failure,open_bvalid,s_axil_bvalid unknown,check-xcheck-netlist FINAL_NETLIST=$(SELFTEST)/open_bvalid.v CHECKS_BUILD=$(SELFTEST)/xcheck)
+
+selftest-macros:
+	@mkdir -p $(SELFTEST)
+	@$(CASES) drop-check-derate $(firstword $(MACRO_SDCS)) $(SELFTEST)/no_check_derate.sdc
+	$(call expect_failure,no_check_derate,ce_in setup,check-macros MACRO_SDCS=$(SELFTEST)/no_check_derate.sdc CHECKS_BUILD=$(SELFTEST)/macros)

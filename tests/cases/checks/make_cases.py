@@ -257,13 +257,24 @@ def open_output(args):
     open(args.out, 'w').write(text)
 
 
+# Macro checks
+
+def drop_check_derate(args):
+    """An SDC whose macro derates scale the arcs but not the setup and hold checks."""
+    lines = open(args.good).read().splitlines(keepends=True)
+    kept = [line for line in lines if not (line.startswith('set_timing_derate') and '-cell_check' in line)]
+    if len(kept) == len(lines):
+        sys.exit('make_cases: no -cell_check derate in the SDC')
+    open(args.out, 'w').write(''.join(kept))
+
+
 def main():
     cases = {f.__name__.replace('_', '-'): f for f in
              (turn_macro, move_pin, flip_macro, move_south_pin, east_pin, top_layer, drop_cluster, bypass_flop,
-              drop_lockup, tie_enable, load_clock, open_output)}
+              drop_lockup, tie_enable, load_clock, open_output, drop_check_derate)}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('case', choices=sorted(cases))
-    parser.add_argument('good', help='good DEF, netlist or flow folder')
+    parser.add_argument('good', help='good DEF, netlist, SDC or flow folder')
     parser.add_argument('out')
     parser.add_argument('--lef', nargs='+')
     parser.add_argument('--spef', help='good SPEF, for load-clock')
