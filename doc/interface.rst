@@ -67,8 +67,10 @@ can move on, so an event that has to wait holds back every later event of its po
 The scheduler holds at most two events of each flow and type (the skid and the
 events already issued do not count). When the oldest event of a port belongs to a
 flow that already holds two events of that type, it waits in the skid until one of
-them issues. This is a full-flow stall. It is counted in the ``STALL`` counter of its
-type in every cycle in which it lasts.
+them issues. This is a full-flow stall. ``STALL`` of its type counts each cycle from
+the lookup that finds the flow full (for a flow that is not resident, from the cycle in
+which the miss path marks the event full) up to the grant that relieves it, 3 cycles
+before that issue is seen.
 
 Issue
 ~~~~~
@@ -81,13 +83,15 @@ The following hold at every cycle:
    Events of different flows, or of different types of one flow, have no fixed
    order between them.
 3. Every accepted event issues exactly once, with the flow and field that it was
-   accepted with, as long as the issue side keeps running.
+   accepted with, as long as the issue side keeps running. With ``WAIT_LIMIT`` 0, a
+   waiting flow that is not full waits for as long as the resident flow of its slot
+   stays busy (see Drain).
 4. Slot mask. When an event of type ``t`` issues from slot ``s`` at edge n (valid
    seen high at edge n), no event of any flow of slot ``s`` issues at edges n+1 to
    n+L-1, where L is the latency of type ``t`` in ``LATENCY`` (a value of 0 or 1
    acts as 1, so then there is no mask). A latency written while traffic runs
-   applies to grants made from 4 ``clk`` cycles after the write response; a mask
-   already running keeps its old length.
+   applies to grants made from 4 ``clk`` cycles after the edge at which the write's
+   ``bvalid`` rises; a mask already running keeps its old length.
 5. Fairness. Among the slots that offer a type, grants rotate round robin, so a
    slot with an event waiting is granted within ``SLOTS`` grants of its type. Within
    a slot, the types with events waiting take turns.
@@ -199,13 +203,16 @@ for the next read. Every stall is thus reported by exactly one read, the first r
 captured after its set.
 
 The counters are 32 bits, count ``clk`` events, wrap, and are cleared by the ``clk``
-domain reset or by ``CTRL[8]``. A counter read returns a value that was current no
-more than 4 ``clk`` cycles before ``rvalid`` rises. After traffic has stopped for 16
+domain reset or by ``CTRL[8]``. A write of 1 to ``CTRL[8]`` clears every counter at the
+second and third ``clk`` edges after its ``bvalid`` rises, and counts that would land on
+those two edges are lost. A counter or ``STATUS`` read returns a value that was current
+no more than 4 ``clk`` cycles before ``rvalid`` rises. After traffic has stopped for 16
 cycles the counters are exact: ``ACCEPTED`` equals the transfers at the port and
 ``ISSUED`` the events seen at the issue port since the last clear.
 
 ``LATENCY``, ``CTRL[3:0]`` and ``WAIT_LIMIT`` take effect in the scheduler no later
-than 4 ``clk`` cycles after the write response.
+than 4 ``clk`` cycles after the edge at which the write's ``bvalid`` rises, however
+long ``bready`` holds the response back.
 
 Resets
 ------
@@ -241,8 +248,10 @@ rules inside are given so that a test can aim at them.
 
 Pop and enqueue on one slot and type
   An event of a resident flow may be looked up in the same cycle as that flow's head
-  of the same type is granted. The outcome is the same as if the grant came first:
-  the new event is kept, becomes the next head, and issues after the popped one.
+  of the same type is granted. The new event is kept: it is written to position 1 of
+  the backlog and refilled from there as the next head, so ``REFILLS`` counts one and
+  it issues after the popped one, no earlier than the refill allows, which can be later
+  than an event of the flow that arrives one cycle after the grant.
 
 Swap and enqueue
   A swap starts only in a cycle in which no event is written to its slot. From then
@@ -281,7 +290,8 @@ AXI read and write of one register
 
 Register write while traffic runs
   See the effect delays above. Disabling a port while its valid is high ends
-  transfers at that port within 4 ``clk`` cycles. A transfer already made is kept.
+  transfers at that port within 4 ``clk`` cycles of the edge at which the write's
+  ``bvalid`` rises. A transfer already made is kept.
 
 Two resets at once, or a reset of one domain during a register access, follow the
 rules of the reset section.

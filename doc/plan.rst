@@ -274,7 +274,8 @@ and miss-path entries for the slot wait from the start until the commit. With it
 macros busy in every cycle it takes at most about 30 (see *Macro arbitration*).
 
 A register write reaches the scheduler through the ``ctl_clk`` register and its ``clk``
-copy beside slot control, at most 4 ``clk`` cycles after the write response. After
+copy beside slot control, at most 4 ``clk`` cycles after the edge at which the write's
+``bvalid`` rises. After
 ``rst_n`` rises, the ingress ready signals rise at the 67th ``clk`` edge (the 68th when
 the synchronizer takes three cycles). That is two edges in the synchronizer, 64 edges of
 sweep writes to the counts macro and one edge for the ready register.
@@ -312,8 +313,8 @@ state. The rules, per slot and type, are:
 7. The slot is idle when it is valid, its countdown is 0 and its four counts are 0.
 
 Rule 2 covers the case where a flow with one event gets a new event in the cycle its
-head is granted. The new event goes to position 1 and is read back as the next head, as
-if the grant had come first.
+head is granted. The new event goes to position 1 and is refilled from there as the
+next head, so it costs a refill and issues no earlier than the refill allows.
 
 An enqueue that cannot commit stays at the head of its skid and is looked up again.
 Backlog writes need a grant, and a write without one is retried the same way.
@@ -499,8 +500,9 @@ beside slot control, loaded register to register, so the grant loop never reads 
 end and take their event strobes from pipeline registers, at most two cycles behind the
 event. A read captures the selected counter register to register into the read data.
 This keeps both the 4-cycle effect delay and the 4-cycle staleness of a counter read
-that the interface allows. ``CTRL[8]`` reaches the counters as a one-cycle ``clk``
-pulse. ``REFILLS`` takes one pulse from each backlog macro and adds them, since up to
+that the interface allows. ``CTRL[8]`` reaches the counters as a pulse of one
+``ctl_clk`` cycle, two ``clk`` cycles (*Interface of eysturoy-evs*, section
+"Registers"). ``REFILLS`` takes one pulse from each backlog macro and adds them, since up to
 eight macros can return a refill in the same cycle. Bits outside the listed fields read
 0. ``STATUS[31]`` is reserved and is driven by a kept tie-low cell for the B-step.
 
