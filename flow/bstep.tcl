@@ -252,8 +252,51 @@ proc free_flops {cluster} {
   return $count
 }
 
-proc spare {kinds point purpose net} {
-  set best ""
+# clock_path INST lists the clock nets from the root to INST's clock pin,
+# through the tree's buffers, inverters and clock gates.
+proc clock_path {inst} {
+  set nets {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [lsearch -exact $nets [$net getName]] < 0} {
+    set nets [linsert $nets 0 [$net getName]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set net NULL
+    foreach pin {A CLK} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc shared_levels {a b} {
+  set count 0
+  foreach x $a y $b {
+    if {$x ne $y} break
+    incr count
+  }
+  return $count
+}
+
+# A flop that a path of the A-step's logic ends on is taken, within
+# flop_detour of the nearest free one, where its clock path shares the most
+# levels with that of the register whose next value it extends: setup gets
+# that common path back as clock reconvergence credit. On run 32's tree the
+# nearest free flop to the feedback skid shared 3 of 8 levels with the skid's
+# count register, and its new path missed setup by 14.3 ps.
+set flop_detour 10.0
+
+proc spare {kinds point purpose net {clock_reference ""}} {
+  set candidates {}
   foreach entry $::spares {
     lassign $entry inst kind cluster
     if {$kind ni $kinds || [[output_of $inst] getNet] ne "NULL"} continue
@@ -262,15 +305,26 @@ proc spare {kinds point purpose net} {
     if {$kind eq "SDFH" && [free_flops $cluster] < 2} {
       set rank [expr {$reach + 1e6}]
     }
-    if {$best eq "" || $rank < $best_rank} {
-      set best $inst
-      set best_rank $rank
-      set best_reach $reach
-      set best_cluster $cluster
-    }
+    lappend candidates [list $inst $rank $reach $cluster]
   }
-  if {$best eq ""} {
+  if {![llength $candidates]} {
     error "bstep: no free spare of $kinds left for $purpose"
+  }
+  set candidates [lsort -real -index 1 $candidates]
+  lassign [lindex $candidates 0] best best_rank best_reach best_cluster
+  if {$clock_reference ne ""} {
+    set reference [clock_path $clock_reference]
+    set best_shared [shared_levels $reference [clock_path $best]]
+    set window [expr {$best_rank + $::flop_detour}]
+    foreach candidate $candidates {
+      lassign $candidate inst rank reach cluster
+      if {$rank > $window} break
+      set shared [shared_levels $reference [clock_path $inst]]
+      if {$shared > $best_shared} {
+        lassign $candidate best best_rank best_reach best_cluster
+        set best_shared $shared
+      }
+    }
   }
   attach [output_of $best] $net
   lappend ::usage [list [$best getName] [[$best getMaster] getName] $best_cluster [format %.1f $best_reach] \
@@ -332,7 +386,9 @@ global_route -start_incremental
 # Per type, a spare AO21 decodes count > 2 from the D inputs of the skid's
 # count register, which hold its next value with the reset, into a spare
 # flop beside the skid. The flop holds above_two_q as the RTL does, and its
-# inverted output is refill_first for the arbiters of both banks.
+# inverted output is refill_first for the arbiters of both banks. The flop
+# is taken first and the AO21 beside it, so that the count logic's drivers
+# carry the wire to the decode and the AO21 drives only its neighbour.
 set change "refill first"
 set registers {}
 set type_names {network application timer feedback}
@@ -347,15 +403,15 @@ for {set type 0} {$type < 4} {incr type} {
   set skid [middle [lmap flop $counts { center $flop }]]
   set type_name [lindex $type_names $type]
 
+  set refill_first [net_create refill_first_$type_name]
+  set select [spare SDFH $skid "above_two_q of the $type_name skid" $refill_first [lindex $counts 2]]
+  dict set registers "g_ingress\[$type\].u_ingress.above_two_q" [$select getName]
+
   set above_two_next [net_create above_two_next_$type_name]
-  set decode [spare AO21 $skid "count > 2 of the $type_name skid" $above_two_next]
+  set decode [spare AO21 [center $select] "count > 2 of the $type_name skid" $above_two_next]
   foreach pin {A1 A2 B} net [list [lindex $next 1] [lindex $next 0] [lindex $next 2]] {
     wire $net [list [$decode findITerm $pin]] count_${pin}_$type_name
   }
-
-  set refill_first [net_create refill_first_$type_name]
-  set select [spare SDFH $skid "above_two_q of the $type_name skid" $refill_first]
-  dict set registers "g_ingress\[$type\].u_ingress.above_two_q" [$select getName]
   wire $above_two_next [list [$select findITerm D]] above_two_next_$type_name
 
   for {set bank 0} {$bank < 2} {incr bank} {
