@@ -90,7 +90,7 @@ foreach {master pin_name} $pins {
   dict set chosen $master [get_full_name $pin]
   foreach side {max min} {
     dict set checked $master,$side derated [library_check $pin $side text]
-    puts $report "== $::env(MACRO_SDC), $corner corner, [get_full_name $pin], derates of the SDC\n$text"
+    puts $report "== $::env(MACRO_SDC), $corner corner, [get_full_name $pin], [dict get {max setup min hold} $side] with the SDC's derates\n$text"
   }
 }
 
