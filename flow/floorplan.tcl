@@ -214,12 +214,30 @@ proc outline_build {width height} {
   return $tap_total
 }
 
+# Width over height of the core: the rows as built, which leave out the die's
+# edge rows, and the placed macros together
+proc core_width_over_height {} {
+  set block [ord::get_db_block]
+  set boxes [lmap row [$block getRows] { $row getBBox }]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  expr {double($x1 - $x0) / ($y1 - $y0)}
+}
+
 # The outline was frozen at RTL freeze, and a later netlist keeps it as long
 # as the utilization with the taps as placed stays at the target (checked
 # below). Without a frozen outline, the smallest one within
 # CORE_ASPECT_TOLERANCE percent of the aspect is searched: candidates on the
 # site and row grid in order of area, each built with its macros and taps,
-# until the first that holds the target with its taps as placed.
+# until the first that holds the target with its taps as placed and whose
+# core, rows and macros together, is within the same tolerance too.
 set fixed [expr {$cell_area + $spare_area + $macro_area}]
 if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
   set width $::env(CORE_WIDTH)
@@ -245,6 +263,7 @@ if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
   }
   set tried 0
   set found 0
+  set core_outside 0
   foreach candidate [lsort -real -index 0 $candidates] {
     lassign $candidate area s r
     set width [format %.3f [expr {$s * $site_width}]]
@@ -252,7 +271,11 @@ if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
     set taps_placed [outline_build $width $height]
     incr tried
     set share [expr {($fixed + $taps_placed) / $area}]
-    if {$share <= $utilization} {
+    set core_fits [expr {abs([core_width_over_height] * $aspect - 1.0) <= $tolerance + 1e-9}]
+    if {!$core_fits} {
+      incr core_outside
+    }
+    if {$share <= $utilization && $core_fits} {
       set found 1
       break
     }
@@ -267,7 +290,7 @@ if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
   if {!$found} {
     error "outline: none of [llength $candidates] candidates within the aspect holds $::env(CORE_UTILIZATION)% with its taps"
   }
-  puts "outline: smallest of [llength $candidates] candidates after $tried built, $s sites by $r rows, $width x $height um, [format %.1f $area] um2, width over height [format %.4f [expr {$width / $height}]]"
+  puts "outline: smallest of [llength $candidates] candidates after $tried built ($core_outside with the core outside the aspect), $s sites by $r rows, $width x $height um, [format %.1f $area] um2, width over height [format %.4f [expr {$width / $height}]], core [format %.4f [core_width_over_height]]"
 }
 
 # The swap builds every flop anew, so it comes before the grid's supply

@@ -110,7 +110,7 @@ reason = "two-flop synchronizer behind each reset pin (evs_reset_sync)"
 # The workload run keeps every slot busy with its resident flow, and its window
 # is the sustained part. The chip feeds each rail from bump rows 50 um apart,
 # VSS rows halfway between VDD rows, and each row meets every M9 strap of its
-# rail, so each strap takes a source every 50 um. Outline 249.480 x 123.660 um.
+# rail, so each strap takes a source every 50 um. Outline 247.320 x 124.740 um.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
