@@ -1,7 +1,7 @@
 Layout pictures
 ===============
 
-Both pictures come from run 26 of the run table in Runs (release 1.1), drawn by OpenROAD
+Both pictures come from run 32 of the run table in Runs, drawn by OpenROAD
 from the DEF files of the flow with ``make pictures``. The
 scripts are ``flow/image.tcl`` and ``flow/congestion.tcl``.
 
@@ -24,13 +24,13 @@ and their supply straps take much of M5 to M7 above them. The busiest signal
 area is the central band at mid-height, where slot control, the arbiters and
 swap control meet the west ingress skids, and the strip of backlog registers
 along the macros' pin edge. The layout tool's own global route of the same
-placement ended without overflow, with no routing cell over 100% of what
-detailed routing can fill.
+placement ended without overflow; its tightest area reached 102% of what detailed
+routing can fill, and 0.0% of the die lay above 100%.
 
 .. image:: layout_f.png
    :alt: routed layout of the 900 MHz grade evs_f
 
-The 900 MHz grade ``evs_f`` of release 1.2 (run 28f), drawn the same way by ``make
+The 900 MHz grade ``evs_f`` (run 33f), drawn the same way by ``make
 pictures-f``. Its floorplan, macros, pins and supply grid are those of the A-step,
 and only its cells and wires differ.
 
@@ -38,7 +38,7 @@ and only its cells and wires differ.
 .. image:: layout_w.png
    :alt: routed layout of the 2:1 derivative evs_w
 
-The 2:1 derivative ``evs_w`` (run 31w), drawn by ``make pictures-w``. The eight backlog
+The 2:1 derivative ``evs_w`` (run 34w), drawn by ``make pictures-w``. The eight backlog
 macros stand along the south edge in four back-to-back pairs, bank 0 in the west half
 and bank 1 in the east half, with the counts macro on the pair west of the middle. The
 south ingress pins enter in the middle channel, the issue and feedback pins at
@@ -51,4 +51,6 @@ slot control, and the ends of the band above the outer pairs stay sparse.
 
 Its congestion map, drawn the same way. The busiest signal area is the band just
 north of the counts macro and east of it, where slot control, the skids and lookups
-and swap control meet. The flow's own global route ended without overflow.
+and swap control meet. The flow's own global route ended with two tracks over on
+two routing cell edges, and after repair nine over the capacity that it holds back,
+all with free tracks; detailed routing ended with no violation.

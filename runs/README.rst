@@ -44,6 +44,10 @@ run    stage         WNS    TNS  hold   overflow  DRC    area um2   record
 29w    final         +23.8  0    +11.0  0         0      9,325      `derivative-closure.rst`_
 30w    final         +22.2  0    +10.8  0         0      9,340      `derivative-closure.rst`_
 31w    final         +20.6  0    +10.8  0         0      9,250      `derivative-closure.rst`_
+32     final         +29.6  0    +4.1   0         0      9,269      `reset-gate-macro-derate.rst`_
+32b    metal ECO     +13.0  0    +4.1   0         0      9,269      `reset-gate-macro-derate.rst`_
+33f    final         +15.2  0    +10.9  0         0      9,362      `reset-gate-macro-derate.rst`_
+34w    final         +19.5  0    +10.7  2         0      9,246      `reset-gate-macro-derate.rst`_
 =====  ============  =====  ===  =====  ========  =====  =========  ==================================
 
 Runs 1 and 2 used an earlier netlist (about 50,100 cells), run 3 the one after
@@ -76,7 +80,14 @@ and `breakdown-grade.rst`_ sets its power and buffers beside run 26's. Rows 29w 
 in its own outline in build/flow_w: run 29w the first pass, run 30w with the spare
 clusters moved, and run 31w with the ingress skids' registers in boxes of their own,
 the layout of release 1.3. `breakdown-w.rst`_ sets run 31w's power and buffers beside
-run 26's.
+run 26's. Runs 32, 33f and 34w and row 32b lay the four levels out again with the
+register port's reset gate taken from the synchronizer and the macros' setup and hold
+checks derated (`reset-gate-macro-derate.rst`_), from a netlist of 50,639 cells (50,756
+for the grade); row 32b takes each refill select's spare flop by its clock path, and
+run 34w has the outline that the search takes on the new netlist. Their overflow is
+the global router's final count on the placed design; run 34w's two tracks over, and
+nine over the adjusted capacity after repair, all had free tracks, and detailed
+routing ended with no violation.
 
 The record `mutant29.rst`_ is of a check rather than a layout: it shows that the
 sign-off's surviving mutant 29 is not equivalent to the RTL, and why the locked bench
@@ -119,3 +130,4 @@ levels from a clean checkout, with its byte for byte rebuilds of runs 26, 26b, 2
 .. _breakdown-w.rst: breakdown-w.rst
 .. _signoff-memory.rst: signoff-memory.rst
 .. _release-1.3.rst: release-1.3.rst
+.. _reset-gate-macro-derate.rst: reset-gate-macro-derate.rst
