@@ -61,12 +61,12 @@ the source of ``clk``. At the pins every rising edge of ``ctl_clk`` must fall on
 rising edge of ``clk``. The block times the paths between the two clocks as
 synchronous, in a window of 1.25 ns each way, with 75 ps of uncertainty. The skew
 between the two clock pins, jitter included, must therefore stay within 75 ps in either
-direction. Beyond that, the crossings of the A-step of release 1.1 (run 26) have 16.5 ps
-of slack for a ``ctl_clk`` edge that arrives late and 77.1 ps for one that arrives early,
-by the flow's final reports. There is no other clock, and no clock leaves the block.
+direction. Beyond that, the crossings of the A-step (run 32) have 22.9 ps of slack for
+a ``ctl_clk`` edge that arrives late and 62.6 ps for one that arrives early, by the
+flow's final reports. There is no other clock, and no clock leaves the block.
 
 The block assumed 38 ps of setup and 8 ps of hold uncertainty on ``clk`` and 75 ps on
-``ctl_clk``. The two trees share no cell. Their insertion delay in run 26, from the pin
+``ctl_clk``. The two trees share no cell. Their insertion delay in run 32, from the pin
 to the clock pins of the registers and macros, nominal at each corner (``make
 checks``), is:
 
@@ -78,14 +78,14 @@ checks``), is:
      - slow corner
      - fast corner
    * - ``clk``
-     - 304 to 343 ps
-     - 186 to 213 ps
+     - 265 to 317 ps
+     - 166 to 197 ps
    * - ``ctl_clk``
-     - 344 to 367 ps
-     - 187 to 197 ps
+     - 330 to 360 ps
+     - 181 to 195 ps
 
-With the block's 5% derates the ``clk`` registers are reached 348 to 375 ps after the
-pin at the slow corner, 365 ps on average. Release 1.0 reached them at 417 to 468 ps
+With the block's 5% derates the ``clk`` registers are reached 327 to 369 ps after the
+pin at the slow corner, 347 ps on average. Release 1.0 reached them at 417 to 468 ps
 nominal, 483 to 518 ps with derates.
 
 The port budgets below count from the mean arrival at the block's registers, so the
@@ -126,7 +126,7 @@ Port budgets
 
 Every input goes into a register beside its pin and every output comes from one. The
 constraints give each port a delay outside the block against the mean clock arrival at
-the block's registers. In run 26 the port registers are clocked within 13.0 ps of that
+the block's registers. In run 32 the port registers are clocked within 17.3 ps of that
 mean (sign-off).
 
 .. list-table::
@@ -185,10 +185,10 @@ halfway between the VDD rows, and every row must connect to every M9 strap of it
 This is the feed that the block's static drop analysis assumes (*eysturoy-evs
 specification*, section "Supply feed"). Between two rows the current runs along the
 straps. By the specification's estimate that run costs 1.3 mV of the rail's 14 mV at
-50 um, and 5.1 mV with rows 100 um apart. The sign-off analysis of run 26 reads 0.76%
-on VDD and 0.72% on VSS with rows 50 um apart. With rows 100 um apart release 1.0 read
+50 um, and 5.1 mV with rows 100 um apart. The sign-off analysis of run 32 reads 0.83%
+on VDD and 0.77% on VSS with rows 50 um apart. With rows 100 um apart release 1.0 read
 1.85% and 1.53% (``make ir-feed``), which was not run again for release 1.1, whose
-block draws less. In the workload the block draws about 76 mA at 0.7 V (53.2 mW),
+block draws less. In the workload the block draws about 76 mA at 0.7 V (52.9 mW),
 against 95 mA (66.3 mW) in release 1.0.
 
 The drop limit is 2% of the supply on each rail, and the block uses all of it,
@@ -210,7 +210,7 @@ Scan
 ----
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
-A-step (run 26) chains 0 to 4 hold 771 flops and chains 5 to 15 hold 770, 12,325 in
+A-step (run 32) chains 0 to 3 hold 771 flops and chains 4 to 15 hold 770, 12,324 in
 all. The 116 ``ctl_clk`` flops sit at the tail of chain 15, behind the block's one
 lockup latch, which is clocked by ``clk``. The kit's scan flop has only an inverted
 output, so each flop passes the data inverted and a chain of odd length inverts it.
@@ -242,14 +242,14 @@ two changes, which are always on.
    bit reads 0.
 
 No pin changes, and ``make pins`` requires both steps to give the same pin list. The
-B-step's new logic loads the ingress skid counts. Its read-back gives the same figures
-as the A-step's within 0.2 ps at the ports it lists; the two models were not compared
-arc by arc. ``make handoff-check-b``
-reads the B-step's views back in the same way as the A-step's.
+B-step's new logic loads the ingress skid counts. ``make handoff-check-b`` reads the
+B-step's views back against its own flat timing in the same way as the A-step's; the
+two steps' models were not compared arc by arc.
 
 The B-step takes its cells from the spare clusters. It uses six spare scan flops, the
 four refill selects and the two flops of the stall flag, and gates from the nearest
-clusters, and its ECO lists every spare that it connects. The six flops join chains of
+clusters (each refill select's decode gate beside its flop), and its ECO lists every
+spare that it connects (``doc/spares_b.txt``). The six flops join chains of
 770 flops, which then hold 771 and invert their data, so the scan patterns of the two
 steps differ.
 
@@ -297,7 +297,7 @@ register port. The uncertainties, derates, loads and drivers are those of the A-
 and ``ctl_clk`` must again be divided from the source of ``clk`` with its rising
 edges on rising edges of ``clk``.
 
-Its trees, nominal at each corner (``make checks-f`` on run 28), are:
+Its trees, nominal at each corner (``make checks-f`` on run 33f), are:
 
 .. list-table::
    :header-rows: 1
@@ -307,19 +307,19 @@ Its trees, nominal at each corner (``make checks-f`` on run 28), are:
      - slow corner
      - fast corner
    * - ``clk``
-     - 282 to 331 ps
-     - 183 to 211 ps
+     - 299 to 339 ps
+     - 180 to 207 ps
    * - ``ctl_clk``
-     - 331 to 360 ps
-     - 180 to 193 ps
+     - 315 to 346 ps
+     - 177 to 191 ps
 
 ``make views GRADE=f`` builds the grade's views in ``build/flow_f/views``, with the
-same files as the A-step's, and ``make handoff-check-f`` reads them back. On run 28
+same files as the A-step's, and ``make handoff-check-f`` reads them back. On run 33f
 every pin and supply strap agreed with the pin list, every abstract shape lay inside
 the outline, and the models' port figures were within 1.0 ps of the flat block's at
 the slow corner and 0.6 ps at the fast corner. The models' clock arrivals differ from
-the flat block's by the 5% derate, as for the A-step (``clk`` 282 to 331 ps in the slow
-model, 268 to 347 ps flat).
+the flat block's by the 5% derate, as for the A-step (``clk`` 299 to 339 ps in the slow
+model, 284 to 356 ps flat).
 
 The power budget of the grade is 62.0 mW in the workload, with the macro estimates
 scaled to 3.375 mW for each 256x64 macro and 2.25 mW for the two-port. Its static drop
@@ -329,7 +329,7 @@ is held to 2% per rail with the same supply feed.
 --------------
 
 ``evs_w`` is the A-step for a socket twice as wide as it is tall, a flat hard macro of
-248.940 x 123.660 um. The parser and host queues abut its south edge and the event
+247.320 x 124.740 um. The parser and host queues abut its south edge and the event
 processors its north edge. Its function, clocks, constraints, port budgets, supply and
 routing layers are the A-step's, and only its outline, pins and layout differ, so the
 sections above hold for it except where this one says otherwise.
@@ -347,17 +347,17 @@ sections above hold for it except where this one says otherwise.
      - network, application and timer ingress
      - 129
      - M5
-     - x 117.756 to 131.196
+     - x 117.132 to 130.188
    * - north
      - the four issue ports and feedback ingress
      - 211
      - M5
-     - x 113.580 to 135.276
+     - x 112.812 to 134.508
    * - west
      - register port, clocks, resets, ``scan_en`` and 16 scan pairs
      - 143
      - M4
-     - y 54.972 to 68.604
+     - y 55.548 to 69.180
    * - east
      - none
      - 0
@@ -371,11 +371,11 @@ and the ports of each side go in a fixed order on every other track: on the sout
 network, application and timer from west to east, on the north edge the network and
 application issue ports, feedback ingress, and the timer and feedback issue ports, and
 on the west edge the register port's address and write channels, ``clk``, ``ctl_clk``,
-``rst_n`` and ``ctl_rst_n`` at y = 61.308 to 61.596 um, the response and read channels,
+``rst_n`` and ``ctl_rst_n`` at y = 61.884 to 62.172 um, the response and read channels,
 and the scan pins. Each bus is in index order along its edge.
 
 Both clocks enter at mid-height on the west edge, and the ``clk`` tree spans the
-width. Its trees, nominal at each corner (``make checks-w`` on run 31w), are:
+width. Its trees, nominal at each corner (``make checks-w`` on run 34w), are:
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +385,11 @@ width. Its trees, nominal at each corner (``make checks-w`` on run 31w), are:
      - slow corner
      - fast corner
    * - ``clk``
-     - 251 to 293 ps
-     - 160 to 186 ps
+     - 233 to 281 ps
+     - 141 to 178 ps
    * - ``ctl_clk``
-     - 316 to 340 ps
-     - 176 to 186 ps
+     - 292 to 315 ps
+     - 161 to 172 ps
 
 The supply pins are 41 M9 straps of each net, 1.6 um wide and 6 um apart, running
 south to north over the full height, with the first VSS strap centred at x = 3.0 um and
@@ -461,7 +461,7 @@ no uncertainty and zero delay outside every port, and sets the two side by side 
 port. The timing differences are reported and not judged. The resets are timed as
 inputs of their clock, as the model gives them.
 
-On the A-step layout of run 26 (clean checkout of commit 65a550d) every pin agreed,
+On the A-step layout of run 32 every pin agreed,
 every shape of the abstract lay inside the outline, and the model's figures less the
 flat block's were:
 
@@ -475,35 +475,35 @@ flat block's were:
      - largest difference, fast
    * - input setup
      - 229
-     - +0.03 ps (``s_axil_araddr[11]``)
-     - +0.25 ps (``s_axil_araddr[5]``)
+     - +1.05 ps (``s_axil_arvalid``)
+     - +0.02 ps (``s_axil_arvalid``)
    * - input hold
      - 227
      - 0.00 ps
-     - -0.01 ps (``fbk_in_field[31]``)
+     - 0.00 ps
    * - output, latest change
      - 225
-     - +1.12 ps (``scan_out[15]``)
-     - +0.67 ps (``scan_out[15]``)
+     - +1.00 ps (``s_axil_rdata[18]``)
+     - +0.41 ps (``fbk_in_ready``)
    * - output, earliest change
      - 225
-     - -0.70 ps (``scan_out[15]``)
-     - -0.27 ps (``s_axil_rdata[14]``)
+     - -0.71 ps (``scan_out[15]``)
+     - -0.25 ps (``s_axil_rdata[24]``)
    * - ``clk`` arrival, earliest and latest
      -
-     - +15.20 and -17.12 ps
-     - +9.30 and -10.65 ps
+     - +13.26 and -15.83 ps
+     - +8.27 and -9.82 ps
    * - ``ctl_clk`` arrival, earliest and latest
      -
-     - +17.18 and -18.37 ps
-     - +9.34 and -9.85 ps
+     - +16.51 and -18.00 ps
+     - +9.07 and -9.77 ps
 
-The B-step's views of the same run give the same pin list, and the same figures against
-its own flat block within 0.1 ps (commit d91a366). The two steps' models were not compared arc by arc.
+The B-step's views of row 32b give the same pin list, and the same figures against
+its own flat block within 0.1 ps. The two steps' models were not compared arc by arc.
 
-The ports agree within 1.25 ps. The clock arrivals differ by the derate, which the
-model's clock tree delays do not carry: at the slow corner the model gives ``clk`` 417
-to 468 ps, and the flat block 396 to 492 ps. A chip that balances its tree to the
+The ports agree within 1.05 ps. The clock arrivals differ by the derate, which the
+model's clock tree delays do not carry: at the slow corner the model gives ``clk`` 265
+to 317 ps, and the flat block 252 to 332 ps. A chip that balances its tree to the
 model's latency should allow for the block's 5% derate. Ports without a figure in
 either session are left out: ``scan_en``, which is constant in functional mode, the 22
 register port inputs that reach no register and the four tied response bits. The two

@@ -1526,22 +1526,25 @@ signals on M1 to M7.
 Outline
 ~~~~~~~
 
-The rule is that of the 5:1 block. The A-step's cells take 8,339.1 um2 with every flop
-at the size of its scan twin, to which we add 2% for spares (166.8 um2), the macros
+The rule is that of the 5:1 block. The A-step's cells take 8,369.9 um2 with every flop
+at the size of its scan twin, to which we add 2% for spares (167.4 um2), the macros
 (5,852.0 um2) and the taps as placed, and the sum may fill at most 47% of the core. The
 outline is 2:1 (width over height) within 1%, on the 0.054 um site and 0.27 um row
 grid. With s sites across and r rows up the ratio is s x 0.054 / (r x 0.27) = s / 5r.
+The core, the rows and macros together, leaves out the die's top row, and is held to
+2:1 within 1% as well.
 
 The taps depend on the outline, because the macro row cuts the rows beside it into
 short pieces that take two end caps each. The floorplan therefore searches. It lists
 every s and r within 1% of 2:1 whose area could hold the cells with two end caps a row,
-1,238 candidates, and builds them in order of area, each with its macros and taps, until
-one holds 47%. The 119th does: 4,610 sites by 458 rows, 248.940 x 123.660 um, 30,783.9
-um2, a ratio of 2.013. Its 3,763 taps take 109.7 um2, so the starting utilization is
-(8,339.1 + 166.8 + 109.7 + 5,852.0) / 30,783.9 = 47.00%. That is 67 um2 less than
-the outline of 4,600 sites by 460 rows that we first estimated (248.4 x 124.2 um,
-30,851 um2), which the search never had to build. The derivative has 15% fewer taps than the 5:1 block (4,412), since
-its rows are longer.
+1,291 candidates, and builds them in order of area, each with its macros and taps, until
+one holds 47% with its core within 1% of 2:1. The 124th does, after 15 whose core fell
+outside: 4,580 sites by 462 rows, 247.320 x 124.740 um, 30,850.7 um2, a ratio of 1.983
+(core 1.987). Its 3,789 taps take 110.5 um2, so the starting utilization is
+(8,369.9 + 167.4 + 110.5 + 5,852.0) / 30,850.7 = 47.00%. That is within 1 um2 of the
+outline of 4,600 sites by 460 rows that we first estimated (248.4 x 124.2 um, 30,851
+um2). The derivative has 14% fewer taps than the 5:1 block (4,412), since its rows are
+longer.
 
 Macro row
 ~~~~~~~~~
@@ -1666,8 +1669,8 @@ The middle channel, too wide for the clusters at its two pin edges, gets two clu
 down its middle. The other 26 stand in three rows over the band above the macro row
 (9, 8 and 9 clusters at 0.22, 0.54 and 0.86 of its height, the outer ones 0.4 of the
 row's pitch in from the edges), which reached every point within 18.9 um before
-legalization. Placed, the farthest core point is 18.9 um from a spare gate and 19.3 um
-from a spare flop (run 31w, ``make checks-w``).
+legalization. Placed, the farthest core point is 18.9 um from a spare gate and 19.4 um
+from a spare flop (run 34w, ``make checks-w``).
 
 The grid is the 5:1 block's, ``flow/pdn.tcl`` unchanged. Over the macro row only M5 and
 up cross the macros, and the macro grid brings M5 to M7 down to their M4 supply pins.
@@ -1675,9 +1678,9 @@ The chip feeds the block from bump rows 50 um apart for each rail, VDD rows at y
 and 75 um and VSS rows halfway between, at 50 and 100 um, each meeting every M9 strap
 of its rail (41 a rail, 6 um apart). ``flow/derivative.py`` writes these sources into
 the derivative's sign-off configuration from the floorplan's straps. With only two rows
-a rail, the strip above the last VDD row (49 um) and below the first VSS row (50 um)
-hang on one row each. Sign-off reads 1.10% on VDD and 1.02% on VSS for run 31w,
-against 0.76% and 0.72% on the 5:1 block, within the 2% limit.
+a rail, the strip above the last VDD row (50 um) and below the first VSS row (50 um)
+hang on one row each. Sign-off reads 0.88% on VDD and 1.05% on VSS for run 34w,
+against 0.83% and 0.77% on the 5:1 block (run 32), within the 2% limit.
 
 Both clocks enter at mid-height on the west edge. The ``clk`` spine runs along the
 width, with its buffers a quarter of the width (62 um) apart, and the leaf clusters span

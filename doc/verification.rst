@@ -81,7 +81,10 @@ until taken). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watc
      -
    * - ``rst``
      - each reset alone in mid-traffic, with an ingress transfer in the first cycle
-       after the sweep and a register access in the first cycle after each reset
+       after the sweep and a register access in the first cycle after each reset;
+       a read and a write presented at each offset from 0 to 5 cycles after ``rst_n``
+       falls, at both ``ctl_clk`` phases, each answered and none accepted once the
+       ``clk`` domain is in reset (ready judged from the fourth cycle after the pin)
      -
    * - ``random`` x3
      - random traffic, enables and latencies, seeds 1 to 3
@@ -129,9 +132,10 @@ in the RTL").
 Coverage and mutants
 --------------------
 
-From the sign-off run of release 1.1 (clean checkout of commit 65a550d): lines 100%
-(545 of 545) and branches 98.6% (217 of 220, bar 90%), control mutants 16 of 20 caught
-(bar 14) and all mutants 27 of 30 (bar 26). Release 1.0 read 546 of 546 lines, 220 of
+From the sign-off run of run 32, the A-step with the register port's reset gate: lines
+100% (543 of 543) and branches 98.6% (217 of 220, bar 90%), control mutants 16 of 20
+caught (bar 14) and all mutants 26 of 30 (bar 26). Release 1.1 read 545 of 545 lines,
+217 of 220 branches, 16 of 20 and 27 of 30, and release 1.0 546 of 546 lines, 220 of
 223 branches, 15 of 20 and 28 of 30. The branches not reached are an aged swap read held back by a miss-path write and
 a ``WAIT_LIMIT`` write with one byte strobe in each of its two bytes. The two paths
 that dropped a swap, unreachable by any input, were removed from the RTL (DR-36). The
@@ -147,6 +151,15 @@ release 1.1.
    * - mutant
      - change
      - why it survives
+   * - 9
+     - the application type's write grant stuck at 1, so that slot control commits a
+       position-1 enqueue of that type in a cycle in which its backlog macro gave the
+       write slot to another request
+     - not equivalent to the RTL. A probe in a scratch copy of the RTL, printing every
+       cycle with a position-1 write request that was not granted, saw two such cycles
+       in all 14 runs of the locked bench, both of the network type in the ``swap``
+       run, and none of the application type. The bench takes no new case. The draw of
+       release 1.3 did not hold this mutant
    * - 16
      - ``latency > 1`` in place of ``latency > 0`` in the countdown load
      - equal for every latency: at 1 both load 0
@@ -201,7 +214,7 @@ Own checks
 ----------
 
 ``make checks`` runs the scripts in ``checks/`` on the routed design (the results below
-are from the layout of run 18, in the same clean checkout), and ``make
+are from the layout of run 32), and ``make
 checks-selftest`` shows each of them failing on a bad input made from the good layout
 by ``tests/cases/checks/make_cases.py``.
 
@@ -219,7 +232,7 @@ by ``tests/cases/checks/make_cases.py``.
    * - ``check-utilization``
      - SLVT share, spare gate and flop area, distance of each spare kind to every core
        point
-     - pass: SLVT 2.0%, spares 0.66% and 0.51%, reach 19.0 and 19.5 um over the free
+     - pass: SLVT 1.9%, spares 0.66% and 0.51%, reach 18.9 and 19.5 um over the free
        spares
    * - ``check-scan``
      - 16 chains within one flop, lockup latch at the clock move, no chain ending on a
@@ -229,17 +242,27 @@ by ``tests/cases/checks/make_cases.py``.
      - skew and insertion per clock and corner against a budget of 62.5 ps skew (5% of
        the period) and 625 ps insertion, and the release 1.1 target of 380 ps for the
        ``clk`` insertion at the slow corner
-     - pass: clk skew 38.7 ps and insertion 342.5 ps at the slow corner
+     - pass: clk skew 51.3 ps and insertion 316.5 ps at the slow corner
    * - ``check-scan-shift``
      - a pattern shifted through all 16 chains of the final netlist
      - pass
    * - ``check-xcheck``
      - no control output unknown after reset, four-state, RTL and final netlist
      - pass
+   * - ``check-macros``
+     - the setup and hold checks at one input of each macro kind under the
+       functional SDC, at each corner, 1.10 times the typical view's
+       (*eysturoy-evs specification*, section "Timing budget")
+     - pass: 55.0 ps of setup and of hold at ``fakeram_256x64/ce_in`` and
+       ``fakeregfile_64x64/wen_in``, at both corners
 
-The figures above are those of run 26, the A-step of release 1.1. The release target
-of the clock check was seen to fail on the layout of release 1.0 (run 18), where it
-reads 468.2 ps against 380 ps and the check exits 1.
+The release target of the clock check was seen to fail on the layout of release 1.0
+(run 18), where it reads 468.2 ps against 380 ps and the check exits 1. The macro check
+was seen to fail on the functional SDC of release 1.3, without the ``-cell_check``
+derates, at 50.0 ps, 1.00 times the view, as its self-test shows. It times the
+functional SDC only: in the shift mode ``scan_en`` holds the macro clock gates' test
+enable at 1, such a gate passes no edge in the layout tools' timer, and a session of
+the shift SDC finds no timed macro input. The sign-off command times those.
 
 The 900 MHz grade takes the same scripts with ``make checks-f``, on its own layout
 and with the clock budgets of its period: 55 ps of skew and 556 ps of insertion, and
@@ -249,10 +272,11 @@ grade's pin list from its final layout and fails on any line that differs from
 moved by one track. ``make grade-sources-check`` writes the grade's functional SDC and
 design description again from the 800 MHz ones and fails on any difference from the
 committed files, and ``make grade-sources-selftest`` shows it failing on a moved clock
-period and on a budget edited by hand. On run 28f every check passed: SLVT 1.9%,
-spares 0.65% and 0.50% with reach 19.0 and 19.5 um, chains of 770 to 771 flops
-shifted through, ``clk`` skew 48.4 ps and insertion 330.5 ps at the slow corner, no
-control output unknown after reset, and 483 pins and 78 straps equal to the list.
+period and on a budget edited by hand. On run 33f every check passed: SLVT 2.9%,
+spares 0.66% and 0.51% with reach 18.9 and 19.4 um, chains of 770 to 771 flops
+shifted through, ``clk`` skew 39.9 ps and insertion 339.2 ps at the slow corner, no
+control output unknown after reset, the macros' checks at 55.0 ps, and 483 pins and 78
+straps equal to the list.
 
 The 2:1 derivative takes the same scripts with ``make checks-w``, on its own layout,
 with the A-step's clock budgets. The floorplan check reads the level's settings over
@@ -268,11 +292,12 @@ selftest-floorplan`` shows it failing on a macro turned to FS, a south pin moved
 edge channel and a pin moved to the east edge, each on its own item. ``make pins-w``
 and ``make derivative-sources-check`` hold the pin list and the generated sign-off
 configuration to the layout, and their self-tests fail on ``clk`` moved by one track,
-on straps moved by one pitch and on a source edited by hand. On run 31w every check
-passed: SLVT 1.3%, spares 0.67% and 0.51% with reach 18.9 and 19.3 um, chains of 770
-to 771 flops shifted through, ``clk`` skew 42.1 ps and insertion 292.5 ps at the slow
-corner, no control output unknown after reset, and 483 pins and 246 strap lines equal
-to the list.
+on straps moved by one pitch and on a source edited by hand. On run 34w every check
+passed: die 1.983:1 and core 1.987:1, SLVT 4.3%, spares 0.67% and 0.51% with reach
+18.9 and 19.4 um, chains of 770 to 771 flops shifted through, ``clk`` skew 47.4 ps and
+insertion 280.6 ps at the slow corner, no control output unknown after reset, the
+macros' checks at 55.0 ps, and 483 pins and 246 strap lines equal to the list. The
+floorplan's outline search holds the core within 1% as well, as this check does.
 
 B-step test plan
 ----------------
